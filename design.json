@@ -1,0 +1,44 @@
+{
+  "top": "prs_engine",
+  "files": [
+    "rtl/prs_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/fifo_ram_64x64.sv",
+    "rtl/twiddle_rom.sv",
+    "rtl/prs_clocks.sv",
+    "rtl/prs_fifo.sv",
+    "rtl/prs_ingress.sv",
+    "rtl/prs_store.sv",
+    "rtl/prs_ifft.sv",
+    "rtl/prs_profile.sv",
+    "rtl/prs_phase.sv",
+    "rtl/prs_config.sv",
+    "rtl/prs_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.74, "target_ns": 0.74},
+    {"port": "fe_clk", "period_ns": 4.069, "target_ns": 4.069}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "prs_engine_tb",
+    "files": ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/prs_engine_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/prs_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_transform_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

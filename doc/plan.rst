@@ -1,0 +1,570 @@
+PRS carrier-phase engine: design plan
+=====================================
+
+The engine takes the PRS resource of each of 32 streams (16 TRPs on 2 receive
+antennas) in the frequency domain, turns it into a channel impulse response with
+an oversampled 8,192-point IFFT, keeps a coherently accumulated 128-tap window
+around the first path of every stream, and reports the first-path delay and the
+carrier phase with its integer cycle count. It is one flat level,
+``prs_engine``, on ASAP7 cut to seven metal layers (M1 to M7), with its core
+clock at 1.35 GHz (740 ps) at SS, 0.63 V, 100 C.
+
+This document is the specification of the block's function, arithmetic,
+floorplan and clocking. The ports, packets, registers and reports are in the
+interface specification (*PRS engine interface*). Every arithmetic rule below is
+bit-exact: the Python reference model in ``model/`` and the RTL implement the
+same operations, and the testbench compares the two.
+
+Notation
+--------
+
+* ``x >>> n`` is an arithmetic right shift (floor division by 2^n).
+* ``sat16(x)`` clips x to [-32768, 32767].
+* ``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for n > 0 and x for n = 0
+  (round half up).
+* A complex value is a pair (I, Q) of signed integers. "Component" means I or Q.
+* ``|x|`` of a component is its absolute value, so \|-32768\| = 32768.
+* ``bitrev13(k)`` reverses the 13 bits of k.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - unit
+     - clock
+     - contents
+   * - ``u_fifo``
+     - ingress crossing
+     - fe_clk, core_clk
+     - fakeregfile_64x64 for ``ing_data``, a 64-entry flop column for
+       ``ing_last``, Gray pointers, synchronizers
+   * - ``u_ingress``
+     - ingress
+     - core_clk
+     - packet parser, Gold-sequence descrambler, comb de-staggering,
+       repetition combining by read-modify-write with the hazard stall
+   * - ``u_store``
+     - working store
+     - core_clk
+     - eight 256x128 banks, the owner state machine and the port select
+   * - ``u_ifft``
+     - IFFT
+     - core_clk
+     - pass sequencer, bank network, twiddle table, ``LANES`` butterfly lanes
+   * - ``u_profile``
+     - delay profile
+     - core_clk
+     - window read-out, derotation, accumulation, eight 256x64 profile banks,
+       first-path search, sub-tap interpolation
+   * - ``u_phase``
+     - carrier phase
+     - core_clk
+     - CORDIC atan2, per-stream phase, rate and cycle tracker in flops
+   * - ``u_config``
+     - configuration and report
+     - half_clk
+     - per-TRP configuration, global registers, counters, cause queue,
+       read-back, report formatting, report link
+   * - ``u_clocks``
+     - clocking
+     - core_clk, fe_clk
+     - half-rate divider gate, ``rpt_clk`` gate, unit clock gates, reset
+       synchronizers
+
+A stream goes through three phases that own the working store in turn:
+
+1. Ingress. The first RE block of a stream clears the store, and every RE block
+   of the stream is descrambled, de-staggered and added into it.
+2. Transform. 13 in-place radix-2 passes.
+3. Read-out. The 128-tap window (32 consecutive words) is read twice by the
+   profile unit.
+
+The store has one owner at a time. The owner state machine in ``u_store`` moves
+from ingress to transform when the ingress unit releases a complete stream,
+from transform to read-out when the IFFT finishes, and back to ingress when the
+read-out ends. Accumulation, search, phase tracking and the report of stream n
+run in ``u_profile`` and ``u_phase`` while stream n+1 is taken in. While the
+store is not owned by the ingress unit, RE beats wait in the FIFO and
+``ing_ready`` falls once it is full.
+
+Per-stream descriptor
+~~~~~~~~~~~~~~~~~~~~~
+
+All per-TRP configuration that a stream uses is sampled once, when the header of
+its first RE block is accepted, and travels with the stream as a descriptor
+(``stream_desc_t`` in ``rtl/prs_pkg.sv``). A configuration write that arrives
+later takes effect from the TRP's next stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``stream``
+     - 5
+     - {trp, antenna}, stream number 0 to 31 (trp in bits 4:1)
+   * - ``sfn``, ``slot``
+     - 10, 8
+     - system frame number and slot of the first RE block
+   * - ``seq_id``
+     - 12
+     - n_ID of the PRS sequence
+   * - ``comb``, ``k_offset``, ``l_start``, ``n_prb``
+     - 2, 4, 4, 9
+     - resource layout
+   * - ``ingress_shift``
+     - 4
+     - right shift applied to every descrambled RE
+   * - ``window_word``
+     - 11
+     - first word of the 128-tap window
+   * - ``restart``
+     - 1
+     - the stream's profile and tracker restart at this occasion
+   * - ``exponent``
+     - 6
+     - ingress shift plus the 13 pass shifts (set by the IFFT)
+   * - ``aborted``
+     - 1
+     - the stream was cut by a front-end reset or by a new stream
+   * - ``rate_seed``
+     - 32
+     - tracker rate used when ``restart`` is set
+   * - ``occasions``
+     - 4
+     - profile length: the profile restarts after this many occasions
+       (0 means never)
+
+Unit interfaces
+---------------
+
+The top level (``rtl/prs_engine.sv``) joins the units; its signal names are used
+here. All units but ``u_config`` and the FIFO's write side run on ``core_clk``,
+each on its own gated branch, and exchange single-cycle pulses and levels.
+
+* Clock requests. Each core unit drives ``clk_req`` high whenever its gated
+  clock must run: while it is busy, and combinationally whenever an input event
+  that it must see is present (a start pulse, a valid level, a request). The
+  clock gates in ``u_clocks`` are forced open while the core domain is in
+  reset, and held open by ``scan_en``.
+* Resets. ``core_rst`` (core domain), ``half_rst`` (half-rate domain),
+  ``fe_rst`` (front-end domain) and ``fe_rst_core`` (a front-end reset as seen
+  in the core domain) are synchronous, active high. ``ing_hold`` forces
+  ``ing_ready`` low in the front-end domain.
+* FIFO to ingress. ``fifo_valid``, ``fifo_ready``, ``fifo_data`` and
+  ``fifo_last``: one beat moves on a core edge with valid and ready high.
+* Ingress to configuration. One command at a time crosses from core_clk to
+  half_clk by a toggle handshake: the ingress unit sets ``cmd`` and flips
+  ``cmd_toggle``, and holds ``cmd`` until ``u_config`` flips
+  ``cmd_taken_toggle`` to match. A WRITE is applied on the half-rate edge that
+  takes it, so the ingress unit knows that every WRITE has taken effect when
+  the toggles are equal. READs and measurement tokens (``CMD_MEASURE``, with
+  the stream, its sfn and slot, and the aborted flag) enter the report queue
+  in the same order.
+* Configuration to core units. ``trp_cfg`` and ``ctrl`` are register levels
+  of the half-rate domain; ``header_errors``, ``aborts`` and
+  ``transform_cycles`` are register levels of the core domain. All are timed as
+  synchronous paths.
+* Store requests. For each bank b, a client drives ``*_ce[b]``, ``*_we[b]``,
+  ``*_row[b]`` and ``*_wdata[b]`` for one cycle per access; only the owner's
+  requests reach the banks. ``store_rdata[b]`` is valid three cycles after a
+  read request (see *Store port*).
+* Hand-over. ``ing_release`` (one cycle, with ``ing_desc``) ends the ingress
+  phase once the last write of the occasion has been issued. The store's owner
+  machine then pulses ``ifft_start`` with ``ifft_desc``; ``ifft_done`` (one
+  cycle, with ``ifft_shift_sum``, the sum of the 13 pass shifts) ends the
+  transform; ``readout_start`` (one cycle, with ``readout_desc``, whose
+  exponent includes the pass shifts) is given only while ``profile_ready`` is
+  high; ``readout_done`` returns the store to the ingress unit. The descriptor
+  of an aborted occasion never leaves the ingress unit.
+* Ramp. The profile unit raises ``ramp_req`` with ``ramp_stream``,
+  ``ramp_sfn``, ``ramp_slot`` and ``ramp_new`` (the profile starts anew) and
+  holds them until ``ramp_ack``, a one-cycle pulse with ``ramp_removed``. The
+  phase unit answers only while no result of its own waits for the report
+  unit, so that the ramp is latched from an up-to-date tracker.
+* Path. ``path_valid``, ``path_ready`` and ``path``: one first-path record per
+  occasion, valid/ready on core_clk.
+* Result. The phase unit sets ``result`` and flips ``result_toggle``, and holds
+  both until ``u_config`` flips ``result_taken_toggle``. The tracker state of
+  the stream is written on the core edge that sees the toggles equal again, so
+  a READ formed before the take never sees the update and one formed after it
+  always does.
+* Read-back of tracker state. ``u_config`` holds ``readback_stream`` and
+  ``readback_reg`` and samples ``readback_data`` (a multiplexer of the
+  tracker registers) two half-rate edges later.
+
+Core and half-rate crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+half_clk is generated from core_clk, so paths between the two are timed as
+synchronous. A one-cycle core pulse can fall between half-rate edges and a
+half-rate level is seen on two core edges, which timing analysis does not show.
+Every transfer between the two domains is therefore a level: a toggle
+handshake, a register that is held, or a multiplexer read whose select is
+held. None carries a pulse.
+
+Ingress arithmetic
+------------------
+
+RE blocks and the sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An RE block carries the REs of one OFDM symbol l of one repetition of one
+stream, in increasing subcarrier order, two REs a beat. RE m of the block is RE
+``m mod 2`` of payload beat ``m div 2``; the number of REs is
+``n_re = n_prb * 12 / K``, where K is the comb size (2, 4, 6 or 12 for comb code
+0 to 3), and the block has ``ceil(n_re / 2)`` payload beats. When n_re is odd
+the upper RE of the last beat is ignored.
+
+The Gold sequence follows TS 38.211, section 5.2.1, with N_C = 1600::
+
+    x1(0) = 1, x1(n) = 0 for n = 1..30
+    x1(n+31) = x1(n+3) xor x1(n)
+    x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
+    c(n)     = x1(n + 1600) xor x2(n + 1600)
+
+and x2 is initialized, for each symbol, as in TS 38.211, section 7.4.1.7.2::
+
+    c_init = (2^22 * (seq_id >> 10)
+              + 2^10 * (14 * slot + l + 1) * (2 * (seq_id mod 1024) + 1)
+              + (seq_id mod 1024)) mod 2^31
+
+where ``slot`` is the slot within the frame from the RE block header (0 to
+159) and ``l`` the symbol within the slot (0 to 13). RE m uses the bits
+``c0 = c(2m)`` and ``c1 = c(2m + 1)``.
+
+Descrambling
+~~~~~~~~~~~~
+
+With ``a = 1 - 2*c0`` and ``b = 1 - 2*c1`` the RE (I, Q) is multiplied by
+``(a - jb)``, the conjugate of the QPSK symbol scaled by sqrt(2)::
+
+    dI = a*I + b*Q
+    dQ = a*Q - b*I
+
+and then shifted: ``sI = dI >>> ingress_shift``, ``sQ = dQ >>> ingress_shift``
+(17-bit values before the shift). The sqrt(2) gain and the number of
+repetitions combined into one bin are covered by ``ingress_shift``, which is
+counted into the exponent.
+
+Comb de-staggering and the store address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol l of a resource is symbol index ``i = l - l_start`` (0 to 11; any other
+value is a header error). Its comb offset is
+``o = (k_offset + kprime(K, i)) mod K`` with the relative offsets of
+TS 38.211, table 7.4.1.7.3-1, which repeat with period K:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - kprime(K, i) for i = 0, 1, 2, ...
+   * - 2
+     - 0, 1
+   * - 4
+     - 0, 2, 1, 3
+   * - 6
+     - 0, 3, 1, 4, 2, 5
+   * - 12
+     - 0, 6, 3, 9, 1, 7, 4, 10, 2, 8, 5, 11
+
+RE m lands in frequency bin ``k = m*K + o``, counted from the first subcarrier of
+the PRS bandwidth (k < 3,264). It is stored at point address
+``p = bitrev13(k)``.
+
+Repetition combining
+~~~~~~~~~~~~~~~~~~~~
+
+Each RE is added into its point by a read-modify-write of the whole 128-bit word
+that holds it::
+
+    point.I = sat16(point.I + sI)
+    point.Q = sat16(point.Q + sQ)
+
+The first RE block of a stream clears all 8,192 points to zero first. Every
+symbol and repetition of a stream adds into the same store, in arrival order;
+the sum does not depend on that order unless saturation is reached.
+
+The ingress unit also keeps two sticky flags over every component value that it
+writes into the store during the stream: ``big13`` (some \|x\| >= 2^13) and
+``big14`` (some \|x\| >= 2^14). They choose the shift of pass 0.
+
+The read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store's read latency is three cycles and a write lands one cycle after it is
+issued, so an RE's word is read, updated and written back over five cycles. Two
+REs of one beat that fall into one word are combined before the write. Before
+issuing a read, the ingress unit compares the word address with every word still
+in its read-modify-write pipeline and stalls until that word has been written
+(the R4 hazard: with bit-reversed storage the last beat of one symbol and the
+first beat of the next can hit one word). The two REs of one beat that fall into
+different words of one bank take two cycles.
+
+Working store
+-------------
+
+Word, bank and row
+~~~~~~~~~~~~~~~~~~
+
+Point p (13 bits) is component slot ``p[1:0]`` of word ``w = p[12:2]``
+(11 bits, 2,048 words). Point j of a word occupies bits [32j+15 : 32j] (I) and
+[32j+31 : 32j+16] (Q). Word w lives in bank ``bank(w)`` at row ``row(w)``::
+
+    bank(w) = w[2:0] xor w[5:3] xor w[8:6] xor {1'b0, w[10:9]}
+    row(w)  = w[10:3]
+
+so that w is recovered from (bank, row), and two words that differ in one bit
+always sit in different banks.
+
+Store port
+~~~~~~~~~~
+
+Each client (ingress, IFFT, profile read-out) drives, for each bank b, a request
+(``ce``, ``we``, ``row``, ``wdata``). ``u_store`` registers the owner's requests
+at the banks, the macro captures them on the next edge, and the read data is
+registered at the bank outputs, so read data reaches the client three cycles
+after the request. A write is complete one cycle after the request is
+registered. The owner select is a register and changes only between phases.
+
+IFFT arithmetic
+---------------
+
+The store holds the spectrum in bit-reversed order (point p holds bin
+bitrev13(p)), and the transform is radix-2 decimation in time, in place, with
+natural-order output: after the transform point n holds time sample n.
+
+Pass s (0 to 12) pairs point p (bit s clear) with ``q = p + 2^s``. With
+``j = p mod 2^s`` and the angle index ``e = j << (12 - s)`` (0 to 4,095, in
+units of 2*pi/8192) the butterfly is::
+
+    W  = (c, s_) = twiddle(e)
+    tI = rnd(c*qI - s_*qQ, 15)
+    tQ = rnd(c*qQ + s_*qI, 15)
+    p' = (rnd(pI + tI, sh), rnd(pQ + tQ, sh))
+    q' = (rnd(pI - tI, sh), rnd(pQ - tQ, sh))
+
+with ``sh`` the pass shift below. W = exp(+j*2*pi*e/8192), since this is an
+inverse transform.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+One octant is stored: ``C[i] = round(32768 * cos(2*pi*i/8192))`` and
+``S[i] = round(32768 * sin(2*pi*i/8192))`` for i = 0 to 1,024 (round half away
+from zero; values 0 to 32,768, 16-bit unsigned). For e in 0 to 4,095:
+
+.. list-table::
+   :header-rows: 1
+
+   * - range of e
+     - c
+     - s\_
+   * - 0 to 1,024
+     - C[e]
+     - S[e]
+   * - 1,025 to 2,048
+     - S[2048 - e]
+     - C[2048 - e]
+   * - 2,049 to 3,072
+     - -S[e - 2048]
+     - C[e - 2048]
+   * - 3,073 to 4,095
+     - -C[4096 - e]
+     - S[4096 - e]
+
+The same table, extended to the full circle by symmetry (e in 4,096 to 8,191
+gives (-c, -s\_) of e - 4,096), serves the profile unit's derotation.
+
+Block scaling
+~~~~~~~~~~~~~
+
+Each pass shifts its outputs right by 0, 1 or 2 bits, chosen from the largest
+component that the previous pass (for pass 0: the ingress unit) wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - previous pass wrote some \|x\| >= 2^14
+     - some \|x\| >= 2^13
+     - sh
+   * - yes
+     - (any)
+     - 2
+   * - no
+     - yes
+     - 1
+   * - no
+     - no
+     - 0
+
+A butterfly grows a component by at most 1 + sqrt(2), so with these shifts every
+output is below 19,777 and fits in 16 bits (design review R1). The IFFT keeps the
+same two sticky flags over the values it writes in each pass. The stream's
+exponent is ``ingress_shift`` plus the 13 pass shifts, 0 to 41 (6 bits). Time
+sample n of the transform output equals
+``2^-exponent * sum_k X[k] * exp(+j*2*pi*k*n/8192)`` up to rounding, where X[k]
+is the combined, descrambled spectrum before the ingress shift.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each cycle the lanes read 2*LANES points and write as many. A read-to-write
+latency of L cycles (at most 9) is the same for every pass. The order in which
+word pairs are visited in a pass is chosen so that the banks read in cycle t and
+the banks written by the results of cycle t - L are disjoint; the model walks
+every cycle of every pass for every LANES value that the RTL supports and fails
+on any shared bank. The visiting order and the lane-to-word assignment are
+specified in the section *IFFT schedule* below.
+
+The transform takes 13 passes of 4,096/LANES cycles plus one pipeline drain per
+pass, 13,429 cycles with four lanes. The IFFT counts the core cycles from its
+start to its done, and the count is readable as ``TRANSFORM_CYCLES``.
+
+IFFT schedule
+~~~~~~~~~~~~~
+
+Written with the IFFT unit; see the section of the same name in this document's
+later revision.
+
+Delay-profile arithmetic
+------------------------
+
+Window read-out
+~~~~~~~~~~~~~~~
+
+Tap t (0 to 127) of the window is time sample ``n = 4*window_word + t`` modulo
+8,192, that is point slot ``t mod 4`` of word ``(window_word + t div 4) mod
+2048``. The profile unit reads the 32 words twice: in the first pass it
+computes the derotated taps and their largest component, in the second it
+derotates them again and accumulates.
+
+Derotation and the reference ramp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a reference phase ramp that stays fixed while its profile
+accumulates. At the occasion that starts a profile (restart, or the first
+occasion after the profile was emptied) the ramp is latched from the tracker:
+``ref_phase`` is the fraction of the tracker's predicted phase (16 bits, in
+units of 2^-16 cycle; 0 when the tracker is not initialized), ``ref_rate`` the
+tracker's rate, and ``ref_time`` the occasion's time in slots. At every occasion
+the removed phase is::
+
+    removed = (ref_phase + ((ref_rate * (time - ref_time)) >>> 8)) mod 2^16
+
+with the product in the tracker's units (rate in 2^-24 cycle per slot, time in
+slots, see *Carrier-phase tracking*). Every tap v of the new window is
+multiplied by exp(-j*2*pi*removed/2^16) using the twiddle table at
+``e = removed >> 3``::
+
+    (c, s_) = twiddle(e)          (full circle)
+    dI = sat16(rnd(c*vI + s_*vQ, 15))
+    dQ = sat16(rnd(c*vQ - s_*vI, 15))
+
+``removed`` travels with the stream to the phase unit, which adds it back to the
+measured angle (design review, second review case 2).
+
+Accumulation
+~~~~~~~~~~~~
+
+Each stream keeps, in flops, a profile exponent ``E_s`` (6 bits), the largest
+component ``M_s`` of its stored profile (16 bits), an ``empty`` flag and an
+occasion counter. Core reset sets every stream empty. A stream also becomes
+empty when its descriptor has ``restart`` set, or when its occasion counter
+reaches the descriptor's ``occasions`` (not 0) before this occasion.
+
+For a new window with exponent ``E_n`` and largest derotated component ``M_n``:
+
+* If the stream is empty, the window is written as it is: tap = d,
+  ``E_s = E_n``, ``M_s = M_n``, counter = 1.
+* Otherwise both operands are aligned to the larger exponent
+  ``E = max(E_s, E_n)``: the stored tap is shifted by ``E - E_s``, the new one
+  by ``E - E_n`` (arithmetic, shifts of 16 or more give 0 or -1). If
+  ``(M_s >> (E - E_s)) + (M_n >> (E - E_n)) >= 2^15``, both are shifted one more
+  bit and E grows by one. The stored tap becomes ``sat16(stored + new)`` per
+  component, ``E_s = E``, ``M_s`` is the largest component written, and the
+  counter grows by one (saturating at 15).
+
+This keeps occasions of different transform exponents weighted alike (design
+review R3 and second review case 4).
+
+First-path search
+~~~~~~~~~~~~~~~~~
+
+After accumulation the profile of the stream is read back. For every tap the
+power is ``P[t] = I*I + Q*Q`` (31 bits). Over the 128 taps the search finds
+``P_max`` and ``P_sum`` (38 bits). The first path is found as follows:
+
+1. No first path if ``P_max == 0`` or ``P_max * 128 < P_sum << peak_shift``
+   (the peak must exceed 2^peak_shift times the mean; ``peak_shift`` is a global
+   register, default 3).
+2. ``T = P_max >> threshold_shift`` (global register, default 3, i.e. -9 dB).
+   ``n0`` is the first tap with ``P[t] >= T``.
+3. From n0 the search climbs while ``P[t+1] > P[t]`` and t < 127; the tap where
+   it stops is the first path n.
+4. Sub-tap interpolation fits a parabola through a = P[n-1], b = P[n] and
+   c = P[n+1] (a = 0 for n = 0, c = 0 for n = 127). With ``den = 2*b - a - c``
+   there is no first path if den = 0. Otherwise the vertex lies
+   ``(c - a) / (2*den)`` taps after n, and the fraction in 1/256 tap is
+   ``frac = trunc(128 * (c - a) / den)`` (truncation toward zero). The climb
+   guarantees b >= a and b >= c, so den >= 0 and frac lies in -128 to 128.
+5. The reported delay, in 1/256 tap, is
+   ``delay = ((4*window_word + n) * 256 + frac) mod 2^21``.
+
+The tap's complex value ``h = profile[n]`` goes to the phase unit with the
+removed phase, and the report carries ``P_max`` as the peak power (upper 16
+bits of the 31-bit value, see the interface specification).
+
+Carrier-phase tracking
+----------------------
+
+Units: phase in cycles with 16 fractional bits, held as a 48-bit signed value
+(32 integer bits, the integer cycle count); rate in 2^-24 cycle per slot
+(32-bit signed); time in slots.
+
+Time of an occasion
+~~~~~~~~~~~~~~~~~~~
+
+``time = sfn * slots_per_frame + slot`` with ``slots_per_frame = 10 << mu`` and
+``mu`` a global register (0 to 3). The elapsed time since the stream's last
+occasion is ``dt = (time - last_time) mod (1024 * slots_per_frame)`` (second
+review case 3: the frame number is carried in the header so that occasions 20,
+40, 80 or 160 ms apart are told apart).
+
+Measured angle
+~~~~~~~~~~~~~~
+
+A 16-stage CORDIC in vectoring mode gives ``angle = atan2(hQ, hI)`` in units of
+2^-16 cycle (0 to 65,535). Its exact iteration, gain handling and rounding are
+given in the section *CORDIC* below, and the model copies it. The measured
+fraction is ``meas = (angle + removed) mod 2^16``.
+
+Update
+~~~~~~
+
+For a stream whose tracker is initialized::
+
+    pred     = phase + ((rate * dt) >>> 8)           (48 bits)
+    residual = (meas - pred[15:0]) as a signed 16-bit value (-0.5 to 0.5 cycle)
+    phase    = pred + residual
+    rate     = rate + ((residual <<< 8) >>> beta_shift)
+    slip     = |residual| > 16384 (a quarter cycle)
+
+``beta_shift`` is a global register (default 6; 31 freezes the rate). For a
+stream that is not initialized, or whose descriptor has ``restart`` set::
+
+    phase = meas (integer cycles 0), rate = rate_seed, slip = 0
+
+and the stream becomes initialized. ``last_time = time`` in both cases. A report
+with no first path or an aborted stream leaves the tracker unchanged.
+
+CORDIC
+~~~~~~
+
+Written with the phase unit; see the section of the same name in this
+document's later revision.
