@@ -138,6 +138,10 @@ later takes effect from the TRP's next stream.
      - 4
      - profile length: the profile restarts after this many occasions
        (0 means never)
+   * - ``big13``, ``big14``
+     - 1, 1
+     - the ingress unit's two sticky flags (see *Repetition combining*), which
+       choose the shift of the first IFFT pass
 
 Unit interfaces
 ---------------
@@ -292,7 +296,9 @@ the sum does not depend on that order unless saturation is reached.
 
 The ingress unit also keeps two sticky flags over every component value that it
 writes into the store during the stream: ``big13`` (some \|x\| >= 2^13) and
-``big14`` (some \|x\| >= 2^14). They choose the shift of pass 0.
+``big14`` (some \|x\| >= 2^14). They choose the shift of pass 0, and the
+ingress unit hands them over in the descriptor fields of the same names with
+``ing_release``.
 
 The read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,6 +337,61 @@ at the banks, the macro captures them on the next edge, and the read data is
 registered at the bank outputs, so read data reaches the client three cycles
 after the request. A write is complete one cycle after the request is
 registered. The owner select is a register and changes only between phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - request made in cycle 0
+   * - 0
+     - the client drives ``ce``, ``we``, ``row`` and ``wdata``
+   * - 1
+     - the request is held in the bank input registers
+   * - 2
+     - the macro has read or written the word on the edge that ends cycle 1
+   * - 3
+     - ``store_rdata[b]`` holds the word read, until the next read of bank b
+
+A read in cycle 1 or later sees a write requested in cycle 0. A bank takes one
+request a cycle, and a client never requests one bank twice in a cycle.
+
+Owner state machine
+~~~~~~~~~~~~~~~~~~~
+
+``u_store`` holds the owner (``store_owner``), the descriptor of the stream in
+the store, and a flag for a finished transform that waits for the profile
+unit. Core reset gives the store to the ingress unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - owner
+     - event
+     - action
+   * - ingress
+     - ``ing_release``
+     - latch ``ing_desc``, owner becomes IFFT, ``ifft_start`` one cycle later
+   * - IFFT
+     - ``ifft_done``
+     - add ``ifft_shift_sum`` to the descriptor's exponent, wait for the
+       profile unit
+   * - IFFT, waiting
+     - ``profile_ready``
+     - ``readout_start`` in the same cycle, owner becomes profile
+   * - profile
+     - ``readout_done``
+     - owner becomes ingress
+
+``ifft_desc`` and ``readout_desc`` both show the held descriptor, and
+``readout_start`` is ``profile_ready`` gated by the waiting flag, so it is never
+given while ``profile_ready`` is low. A hand-over pulse changes the owner on the
+edge that ends its cycle, so a request made in the same cycle as ``ing_release``,
+``ifft_done`` or ``readout_done`` still reaches the banks. Events of a client
+that does not own the store are ignored.
+
+The store's clock runs while the IFFT or the profile unit owns the store, while
+a request or read data is on its way through the bank registers, and in any
+cycle in which the ingress unit requests a bank or releases a stream.
 
 IFFT arithmetic
 ---------------
@@ -380,6 +441,13 @@ from zero; values 0 to 32,768, 16-bit unsigned). For e in 0 to 4,095:
 
 The same table, extended to the full circle by symmetry (e in 4,096 to 8,191
 gives (-c, -s\_) of e - 4,096), serves the profile unit's derotation.
+
+Both units use the module ``twiddle_rom``. It takes a 13-bit angle (``angle``,
+bit 12 set for the second half circle; the IFFT ties it low) and gives
+``cosine`` and ``sine`` as 17-bit signed values two cycles later: the folded
+table is read and registered in the first cycle, and the exchange and the signs
+are applied and registered in the second. The table itself (``twiddle_table``)
+is written by ``scripts/gen_twiddle.py`` from the formula above.
 
 Block scaling
 ~~~~~~~~~~~~~

@@ -58,6 +58,8 @@ package prs_pkg;
     logic        aborted;
     logic [31:0] rate_seed;
     logic [3:0]  occasions;
+    logic        big13;          // some stored component reached 2^13
+    logic        big14;          // some stored component reached 2^14
   } stream_desc_t;
 
   // INGRESS TO CONFIGURATION
