@@ -1,0 +1,7 @@
+# Tool commands for the Makefile. Every stage runs on THREADS threads.
+THREADS := 8
+
+SYNTHESIS := gatesyn tools/synth.tcl
+LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+SIGNOFF := signoff
