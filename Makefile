@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON ?= design.json
+BUILD := build/flow
+PLATFORM_DIR := $(BUILD)/platform
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+design = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d.get("$(1)") or []) if isinstance(d.get("$(1)"), list) else d["$(1)"])')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+TOP := $(call design,top)
+RTL_FILES := $(call design,files)
+RTL_INCLUDES := $(call design,inc)
+endif
+
+NETLIST = $(BUILD)/synth/$(TOP).v
+SDC_FILE := constraints/func.sdc
+
+export FLOW_HOME THREADS
+export FLOW_DIR := flow
+export PLATFORM_DIR
+export RESULT_DIR := $(BUILD)
+export SDC_FILE
+
+.PHONY: all tech synth setup floorplan power_grid place early check-floorplan test-tech clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage depends on the stamp of its inputs, which is rewritten only when the
+# contents change, so neither a touch nor a new copy of equal files reruns it.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(INPUTS_$*)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# TECHNOLOGY
+KIT_CELL_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PLATFORM_LEFS := $(PLATFORM_DIR)/tech7.lef $(addprefix $(PLATFORM_DIR)/,$(notdir $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)))
+PLATFORM_FILES := $(PLATFORM_LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
+INPUTS_tech := scripts/make_tech7.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+    $(KIT_DIR)/setRC.tcl $(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/KLayout/asap7.lyp
+TECH_DONE := $(PLATFORM_DIR)/platform.done
+
+tech: $(TECH_DONE)
+$(TECH_DONE): $(STAMPS)/tech.sum
+	mkdir -p $(PLATFORM_DIR)
+	python3 scripts/make_tech7.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/tech7.lef
+	cp $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_GDS) $(KIT_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/
+	grep -v -E -- '-(layer|via) (M8|M9|V7|V8)\b' $(KIT_DIR)/setRC.tcl > $(PLATFORM_DIR)/setRC.tcl
+	grep -v -E '^make_tracks (M8|M9|Pad) ' $(KIT_DIR)/openRoad/make_tracks.tcl > $(PLATFORM_DIR)/make_tracks.tcl
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(notdir $(PLATFORM_LEFS)),<lef-files>$(abspath $(PLATFORM_DIR))/$(lef)</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(PLATFORM_DIR)/asap7.lyt
+	touch $@
+
+$(PLATFORM_FILES): $(TECH_DONE) ;
+
+test-tech:
+	python3 tests/test_make_tech7.py
+
+# SYNTHESIS
+INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE) $(PLATFORM_FILES)
+
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sum
+	mkdir -p $(@D)
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RESULT_DIR=$(@D) \
+	    $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+
+# LAYOUT STAGES
+LAYOUT_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC_FILE) $(PLATFORM_FILES)
+INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
+INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
+INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl $(BUILD)/2_floorplan.odb
+INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
+
+setup: $(BUILD)/1_setup.odb
+$(BUILD)/1_setup.odb: $(STAMPS)/setup.sum
+	TOP=$(TOP) NETLIST=$(NETLIST) $(LAYOUT) flow/setup.tcl 2>&1 | tee $(BUILD)/1_setup.log
+
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+power_grid: $(BUILD)/3_power_grid.odb
+$(BUILD)/3_power_grid.odb: $(STAMPS)/power_grid.sum
+	$(LAYOUT) flow/power_grid.tcl 2>&1 | tee $(BUILD)/3_power_grid.log
+
+place: $(BUILD)/4_place.def
+$(BUILD)/4_place.def: $(STAMPS)/place.sum
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
+	LEFS="$(PLATFORM_LEFS)" $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/4_picture.log
+
+$(foreach stage,tech synth setup floorplan power_grid place,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
+
+# CHECKS
+check-floorplan: $(BUILD)/4_place.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl \
+	    --lefs $(PLATFORM_LEFS)
+
+early: $(BUILD)/4_place.def
+	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,76 @@
+# PLATFORM
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/tech7.lef
+set cell_lefs [list $platform_dir/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/$master.lef }]
+set site asap7sc7p5t
+
+# LVT is the base flavour and SLVT is allowed where timing needs it.
+set vt_flavours {LVT SLVT}
+proc corner_libraries {corner} {
+    set libraries {}
+    foreach vt $::vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend libraries {*}[glob $::kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        }
+    }
+    foreach master $::macro_masters {
+        lappend libraries $::kit_dir/lib/NLDM/$master.lib
+    }
+    return $libraries
+}
+
+# Small cells have poor pin access on this kit, and flops without a scan twin
+# could not be swapped for scan flops after the floorplan. Synthesis maps no
+# scan flops itself.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set synthesis_dont_use [concat $dont_use SDF*]
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# FLOORPLAN
+set aspect_ratio 1.5
+set start_utilization 0.58
+set core_margin_rows 8
+set store_channel 10.0
+set profile_channel 10.0
+set macro_halo 1.0
+set pin_clearance 2.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+# Straps are given as pairs of VDD and VSS. A 0.544 um strap with its wide-metal
+# spacing blocks 11 tracks of M6 or M7, so a pair every 5.12 um takes 27.5% of the
+# M7 tracks (limit 30%) and a pair every 7.68 um 18.3% of the M6 tracks (limit 20%).
+set rail_width 0.018
+set m5_width 0.504
+set m5_spacing 2.056
+set m5_pitch 5.12
+set m5_offset 0.5
+set m6_width 0.544
+set m6_spacing 3.296
+set m6_pitch 7.68
+set m6_offset 1.0
+set m7_width 0.544
+set m7_spacing 2.016
+set m7_pitch 5.12
+set m7_offset 0.5
+set v6_cut_pitch {0.34 0.08}
+set supply_pin_length 1.0
+
+# IR drop is judged at the typical corner with the macros at their stated power.
+set ir_voltage 0.7
+set macro_power_mw {fakeram_256x128 3.0 fakeram_256x64 2.0 fakeregfile_64x64 1.0}
+
+# PLACEMENT
+set place_density 0.70
+set cell_padding 0
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
