@@ -31,7 +31,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=core_reset", "+test=fe_reset", "+test=errors", "+test=readback",
+                 "+test=fullscale", "+test=r4_hazard", "+test=phase_steps", "+test=profile_restart"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
