@@ -157,31 +157,34 @@ class Case:
         beats = pack_res(values)
         self.packet([header(model.TAG_RE, len(beats) if length is None else length, fields)] + beats)
 
-    def block_values(self, cfg, symbol, slot, spectrum, noise=0.0, scale=1.0):
+    def block_values(self, cfg, symbol, slot, spectrum, noise=0.0):
         """REs whose descrambled value is spectrum(bins), before the ingress shift."""
-        desc = dict(cfg)
-        bins = model.block_bins(desc, symbol)
-        bits = model.gold_bits(model.c_init(cfg["seq_id"], slot, symbol), 2 * len(bins))
-        symbol_value = (1 - 2 * bits[0::2]) + 1j * (1 - 2 * bits[1::2])
-        values = scale * spectrum(bins) * symbol_value / 2
+        bins = model.block_bins(cfg, symbol)
+        values = spectrum(bins) * model.scrambling(cfg, slot, symbol) / 2
         if noise:
             values = values + noise * (self.rng.standard_normal(len(bins)) + 1j * self.rng.standard_normal(len(bins)))
-        values = np.clip(np.round(values.real), -32768, 32767) + 1j * np.clip(np.round(values.imag), -32768, 32767)
-        return values
+        return np.clip(np.round(values.real), -32768, 32767) + 1j * np.clip(np.round(values.imag), -32768, 32767)
 
-    def occasion(self, trp, antenna, sfn, slot, spectrum, symbols=None, reps=1, noise=0.0, gap=0):
-        cfg = self.engine._trp_cfg(trp)
+    def occasion(self, trp, antenna, sfn, slot, spectrum, symbols=None, reps=1, noise=0.0, re_values=None):
+        """A whole occasion; re_values(bins) gives the REs directly instead of a spectrum."""
+        cfg = self.engine.trp_config(trp)
         if symbols is None:
             symbols = [cfg["l_start"] + i for i in range(2)]
         order = [symbol for symbol in symbols for _ in range(reps)]
         before = len(self.engine.occasions)
+        combined = np.zeros(model.POINTS, dtype=np.complex128)
         for index, symbol in enumerate(order):
-            values = self.block_values(cfg, symbol, slot, spectrum, noise)
+            bins = model.block_bins(cfg, symbol)
+            if re_values is None:
+                values = self.block_values(cfg, symbol, slot, spectrum, noise)
+            else:
+                values = re_values(bins)
+            combined[bins] += values * np.conj(model.scrambling(cfg, slot, symbol))
             self.block(trp, antenna, symbol, sfn, slot, values, int(index == 0), int(index == len(order) - 1))
-            if gap and index < len(order) - 1:
-                self.idle(gap)
         assert len(self.engine.occasions) == before + 1, "%s: occasion of TRP %d not taken" % (self.name, trp)
-        return self.engine.occasions[-1]
+        record = self.engine.occasions[-1]
+        record["spectrum"] = combined
+        return record
 
     # OUTPUT
     def finish(self):
@@ -226,13 +229,13 @@ def random_spectrum(rng, amplitude):
 
 
 # FLOAT REFERENCE CHECKS
-def check_transform(desc, tolerance=TRANSFORM_TOLERANCE):
+def check_transform(record, tolerance=TRANSFORM_TOLERANCE):
     """The bit-exact transform against a floating-point IFFT of the descrambled
     spectrum before the ingress shift, scaled by 2^-exponent."""
-    reference = np.fft.ifft(desc["spectrum"]) * model.POINTS / 2.0 ** desc["exponent"]
-    error = np.abs(desc["samples"].real - reference.real).max()
-    error = max(error, np.abs(desc["samples"].imag - reference.imag).max())
-    assert error <= tolerance, "stream %d: transform off the float reference by %.1f LSB" % (desc["stream"], error)
+    reference = np.fft.ifft(record["spectrum"]) * model.POINTS / 2.0 ** record["exponent"]
+    error = np.abs(record["samples"].real - reference.real).max()
+    error = max(error, np.abs(record["samples"].imag - reference.imag).max())
+    assert error <= tolerance, "stream %d: transform off the float reference by %.1f LSB" % (record["stream"], error)
     return error
 
 
@@ -310,7 +313,7 @@ def core_reset(lanes):
     case.wait()
 
     # in mid RE block, with the next beat offered through the reset
-    cfg = case.engine._trp_cfg(4)
+    cfg = case.engine.trp_config(4)
     values = case.block_values(cfg, 2, 3, channel)
     beats = pack_res(values)
     fields = 4 << 44 | 2 << 39 | 1 << 38 | 4 << 27 | 3 << 19
@@ -360,7 +363,7 @@ def fe_reset(lanes):
     case.wait()
 
     # in mid-occasion: the occasion is aborted, the rest survives
-    cfg = case.engine._trp_cfg(5)
+    cfg = case.engine.trp_config(5)
     first = case.block_values(cfg, 1, 4, channel)
     case.block(5, 0, 1, 12, 4, first, 1, 0)
     case.idle(40)
@@ -402,7 +405,7 @@ def errors(lanes):
     small = layout(77, 3, 0, 0, 24)
     case.configure(6, small, process(0, 0), 0)
     channel = path_spectrum([(15.0, 1.0)], 80.0, 0.1)
-    cfg = case.engine._trp_cfg(6)
+    cfg = case.engine.trp_config(6)
     values = case.block_values(cfg, 0, 1, channel)
     beats = pack_res(values)
 
@@ -431,7 +434,6 @@ def errors(lanes):
 
     # cut short, then overrun: both abort their occasion
     for sfn in (2, 3):
-        first = pack_res(case.block_values(cfg, 0, 1, channel))
         case.block(6, 0, 0, sfn, 1, case.block_values(cfg, 0, 1, channel), 1, 0)
         second = pack_res(case.block_values(cfg, 1, 1, channel))
         fields = 6 << 44 | 1 << 39 | 1 << 37 | sfn << 27 | 1 << 19
@@ -497,7 +499,7 @@ def readback(lanes):
     case.wait()
 
     # WRITE to a TRP whose occasion is in flight: kept until the next occasion
-    cfg = case.engine._trp_cfg(10)
+    cfg = case.engine.trp_config(10)
     case.block(10, 0, 2, 20, 0, case.block_values(cfg, 2, 0, channel_a), 1, 0)
     case.write(0x40 + 4 * 10, standard_layout(900, n_prb=40))
     case.read(0x40 + 4 * 10)
@@ -516,7 +518,7 @@ def readback(lanes):
 
     # WRITE and READ behind an RE block that waits in the FIFO: the occasion
     # keeps its configuration and its profile goes on
-    cfg = case.engine._trp_cfg(11)
+    cfg = case.engine.trp_config(11)
     case.block(11, 0, 2, 22, 1, case.block_values(cfg, 2, 1, channel_b), 1, 0)
     case.write(0x42 + 4 * 11, 0)
     case.read(0x42 + 4 * 11)
@@ -558,12 +560,8 @@ def fullscale(lanes):
 
     # REs at 45 degrees and full scale, with eight repetitions of each symbol
     case.configure(13, layout(1301, 1, 1, 0, 24), process(4, 0), 0)
-    cfg = case.engine._trp_cfg(13)
     corners = lambda bins: full * (case.rng.choice([-1, 1], len(bins)) + 1j * case.rng.choice([-1, 1], len(bins)))
-    order = [symbol for symbol in range(4) for _ in range(8)]
-    for index, symbol in enumerate(order):
-        values = np.round(corners(model.block_bins(cfg, symbol)))
-        case.block(13, 1, symbol, 5, 0, values, int(index == 0), int(index == len(order) - 1))
+    case.occasion(13, 1, 5, 0, None, range(4), reps=8, re_values=corners)
 
     # random full-scale spectrum
     case.configure(13, layout(1302, 0, 1, 0, 52), process(1, 2000), 0)
@@ -603,7 +601,7 @@ def phase_steps(lanes):
     # S2: 10.2 cycles per occasion at 20 ms, rate seeded at 10.0
     case.configure(7, standard_layout(707), process(0, 0, 1), round(10.0 / 20 * 2 ** 24))
     # S3: 2.6 cycles per 160 ms, same slot number 16 frames apart
-    case.configure(8, standard_layout(808, comb=0), process(0, 0, 1), round(2.5 / 160 * 2 ** 24))
+    case.configure(8, standard_layout(808, comb=0), process(0, 0, 2), round(2.5 / 160 * 2 ** 24))
     # R6: 0.70 cycle per 20 ms (10 ppb at 3.5 GHz), seeded at 0.6, then a slip
     case.configure(9, standard_layout(909), process(0, 0, 1), round(0.6 / 20 * 2 ** 24))
     case.wait()
@@ -689,7 +687,7 @@ def main():
     for run in RUNS:
         case = run(lanes)
         program, expected = case.finish()
-        errors_seen = [check_transform(desc) for desc in case.engine.occasions if "samples" in desc]
+        errors_seen = [check_transform(record) for record in case.engine.occasions if "spectrum" in record]
         worst = max(errors_seen) if errors_seen else 0.0
         print("%-16s %5d program words %5d report beats, %2d transforms, worst transform error %.2f LSB"
               % (case.name, program, expected, len(errors_seen), worst))
