@@ -503,14 +503,43 @@ later revision.
 Delay-profile arithmetic
 ------------------------
 
+Sequence of an occasion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The profile unit takes one occasion at a time. ``profile_ready`` is high while
+it is idle and out of reset. On ``readout_start`` it latches the descriptor and
+the ``peak_shift`` and ``threshold_shift`` fields of ``ctrl``, which hold for
+the whole occasion, and decides whether the profile starts anew (see
+*Accumulation*). It then works through these steps:
+
+1. Ramp. ``ramp_req`` is raised with the stream, sfn, slot and ``ramp_new``
+   (the profile starts anew) and held until ``ramp_ack``, which brings
+   ``removed``.
+2. First window pass. The 32 words are read and derotated, and the largest
+   derotated component ``M_n`` is found.
+3. Alignment of the stored profile and the new window.
+4. Second window pass. The words are read and derotated again and added into
+   the profile banks. ``readout_done`` is pulsed once the last word has arrived,
+   which returns the store to the ingress unit.
+5. Two passes over the stored profile: peak and sum of the tap powers, then the
+   first-path climb.
+6. Sub-tap fraction, then one ``path_t`` record on ``path_valid`` and
+   ``path_ready``.
+
+A window pass spends two cycles on a tap (one for I and one for Q) and a
+profile pass one, because the unit has a single pair of multipliers.
+``path_valid`` rises at most 820 cycles after ``ramp_ack`` (675 when the peak
+rule finds no first path), and ``readout_done`` comes 523 cycles after
+``ramp_ack``. Both are far inside the 13,400 cycles of a transform. ``clk_req`` is high whenever the unit is not
+idle and while ``readout_start`` is high.
+
 Window read-out
 ~~~~~~~~~~~~~~~
 
 Tap t (0 to 127) of the window is time sample ``n = 4*window_word + t`` modulo
 8,192, that is point slot ``t mod 4`` of word ``(window_word + t div 4) mod
-2048``. The profile unit reads the 32 words twice: in the first pass it
-computes the derotated taps and their largest component, in the second it
-derotates them again and accumulates.
+2048``. The profile unit reads the 32 words in this order in each window pass,
+one word every eight cycles, and every read is inside the window.
 
 Derotation and the reference ramp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,38 +564,69 @@ multiplied by exp(-j*2*pi*removed/2^16) using the twiddle table at
     dQ = sat16(rnd(c*vQ - s_*vI, 15))
 
 ``removed`` travels with the stream to the phase unit, which adds it back to the
-measured angle (design review, second review case 2).
+measured angle (design review, second review case 2). Transform outputs stay
+below 19,777, so the derotated values saturate only on inputs that the IFFT
+cannot produce.
 
 Accumulation
 ~~~~~~~~~~~~
 
 Each stream keeps, in flops, a profile exponent ``E_s`` (6 bits), the largest
-component ``M_s`` of its stored profile (16 bits), an ``empty`` flag and an
-occasion counter. Core reset sets every stream empty. A stream also becomes
-empty when its descriptor has ``restart`` set, or when its occasion counter
-reaches the descriptor's ``occasions`` (not 0) before this occasion.
+component magnitude ``M_s`` of its stored profile (16 bits, 0 to 32,768), an
+``empty`` flag and an occasion counter (4 bits). Core reset sets every stream
+empty. The profile starts anew at an occasion when the stream is empty, when
+the descriptor has ``restart`` set, or when ``occasions`` is not 0 and the
+counter is at least ``occasions``. This decision is ``ramp_new``.
 
-For a new window with exponent ``E_n`` and largest derotated component ``M_n``:
+For a new window with exponent ``E_n`` (the descriptor's ``exponent``) and
+largest derotated component magnitude ``M_n``:
 
-* If the stream is empty, the window is written as it is: tap = d,
+* If the profile starts anew, the window is written as it is: tap = d,
   ``E_s = E_n``, ``M_s = M_n``, counter = 1.
 * Otherwise both operands are aligned to the larger exponent
   ``E = max(E_s, E_n)``: the stored tap is shifted by ``E - E_s``, the new one
-  by ``E - E_n`` (arithmetic, shifts of 16 or more give 0 or -1). If
+  by ``E - E_n`` (arithmetic, shifts of 16 or more give 0 or -1, and the same
+  holds for the logical shifts of ``M_s`` and ``M_n``). If
   ``(M_s >> (E - E_s)) + (M_n >> (E - E_n)) >= 2^15``, both are shifted one more
-  bit and E grows by one. The stored tap becomes ``sat16(stored + new)`` per
-  component, ``E_s = E``, ``M_s`` is the largest component written, and the
-  counter grows by one (saturating at 15).
+  bit and E grows by one, saturating at 63. The stored tap becomes
+  ``sat16(stored + new)`` per component, ``E_s = E``, ``M_s`` is the largest
+  component magnitude written, and the counter grows by one (saturating at 15).
 
 This keeps occasions of different transform exponents weighted alike (design
-review R3 and second review case 4).
+review R3 and second review case 4). The occasion count in the path record is
+the counter after the occasion.
+
+Profile storage
+~~~~~~~~~~~~~~~
+
+The profiles sit in eight ``sram_256x64`` banks (``bank[b].u_sram``), four
+streams to a bank and two taps to a word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place
+   * - bank of stream s
+     - ``s >> 2``
+   * - row of tap t
+     - ``(s & 3) * 64 + t / 2``
+   * - tap 2k
+     - bits 31:0 (I in 15:0, Q in 31:16)
+   * - tap 2k+1
+     - bits 63:32 (I in 47:32, Q in 63:48)
+
+Every occasion writes all 128 taps of its stream, so a profile is never read
+before it has been written. A profile that starts anew is written without being
+read.
 
 First-path search
 ~~~~~~~~~~~~~~~~~
 
 After accumulation the profile of the stream is read back. For every tap the
-power is ``P[t] = I*I + Q*Q`` (31 bits). Over the 128 taps the search finds
-``P_max`` and ``P_sum`` (38 bits). The first path is found as follows:
+power is ``P[t] = I*I + Q*Q`` (32 bits, since a tap of -32,768 on both
+components gives 2^31). Over the 128 taps the search finds ``P_max`` and
+``P_sum`` (39 bits). The first path is found as follows:
 
 1. No first path if ``P_max == 0`` or ``P_max * 128 < P_sum << peak_shift``
    (the peak must exceed 2^peak_shift times the mean; ``peak_shift`` is a global
@@ -584,9 +644,37 @@ power is ``P[t] = I*I + Q*Q`` (31 bits). Over the 128 taps the search finds
 5. The reported delay, in 1/256 tap, is
    ``delay = ((4*window_word + n) * 256 + frac) mod 2^21``.
 
-The tap's complex value ``h = profile[n]`` goes to the phase unit with the
-removed phase, and the report carries ``P_max`` as the peak power (upper 16
-bits of the 31-bit value, see the interface specification).
+Note that b > a whenever T > 0, so den = 0 needs T = 0 (``P_max`` below
+2^threshold_shift) and P[0] = P[1] = 0. The fraction is computed by a
+restoring divider, one quotient bit a cycle, with the integer bit first.
+
+The path record
+~~~~~~~~~~~~~~~
+
+Each occasion gives one ``path_t`` record, also when no first path is found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``stream``, ``sfn``, ``slot``, ``exponent``, ``restart``, ``rate_seed``
+     - the descriptor's fields (``exponent`` is the transform exponent E_n)
+   * - ``no_path``
+     - no first path by rule 1 or 4
+   * - ``delay``
+     - the delay of rule 5, 0 with no first path
+   * - ``peak``
+     - ``P_max >> 15``, clipped to 65,535
+   * - ``tap_i``, ``tap_q``
+     - the accumulated profile value at n, 0 with no first path
+   * - ``removed``
+     - the removed phase of this occasion
+   * - ``occasion_count``
+     - the stream's counter after this occasion
+
+The tap value h goes to the phase unit with the removed phase, and the report
+carries ``peak`` as the peak power (see the interface specification).
 
 Carrier-phase tracking
 ----------------------
