@@ -27,7 +27,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place early check-floorplan test-tech clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place early check-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -61,6 +61,8 @@ $(TECH_DONE): $(STAMPS)/tech.sum
 
 $(PLATFORM_FILES): $(TECH_DONE) ;
 
+test: test-tech test-floorplan
+
 test-tech:
 	python3 tests/test_make_tech7.py
 
@@ -77,8 +79,8 @@ $(NETLIST): $(STAMPS)/synth.sum
 LAYOUT_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC_FILE) $(PLATFORM_FILES)
 INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
 INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
-INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl $(BUILD)/2_floorplan.odb
-INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
+INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl flow/ir_drop.tcl $(BUILD)/2_floorplan.odb
+INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
 
 setup: $(BUILD)/1_setup.odb
 $(BUILD)/1_setup.odb: $(STAMPS)/setup.sum
@@ -103,6 +105,9 @@ $(foreach stage,tech synth setup floorplan power_grid place,$(eval $(STAMPS)/$(s
 check-floorplan: $(BUILD)/4_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl \
 	    --lefs $(PLATFORM_LEFS)
+
+test-floorplan: $(PLATFORM_FILES)
+	python3 tests/test_check_floorplan.py
 
 early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def

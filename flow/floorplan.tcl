@@ -129,12 +129,15 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
+# A row piece narrower than a strap pair could be left without a via to the
+# grid, so such pieces go.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $m5_pitch
 
 # PINS
-# Pin edges are kept clear where a macro is flush with the core edge.
-set exclusions {}
+# Each edge keeps its pins off the whole stretch of macros that are flush with
+# it, channels included.
+set spans {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -142,10 +145,16 @@ foreach inst [$block getInsts] {
     set x2 [expr {double([$box xMax]) / $dbu}]
     set y1 [expr {double([$box yMin]) / $dbu}]
     set y2 [expr {double([$box yMax]) / $dbu}]
-    if {abs($y1 - $core_bottom) < 1.0} { lappend exclusions -exclude bottom:[expr {$x1 - $pin_clearance}]-[expr {$x2 + $pin_clearance}] }
-    if {abs($y2 - $core_top) < 1.0} { lappend exclusions -exclude top:[expr {$x1 - $pin_clearance}]-[expr {$x2 + $pin_clearance}] }
-    if {abs($x1 - $core_left) < 1.0} { lappend exclusions -exclude left:[expr {$y1 - $pin_clearance}]-[expr {$y2 + $pin_clearance}] }
-    if {abs($x2 - $core_right) < 1.0} { lappend exclusions -exclude right:[expr {$y1 - $pin_clearance}]-[expr {$y2 + $pin_clearance}] }
+    if {abs($y1 - $core_bottom) < 1.0} { dict lappend spans bottom $x1 $x2 }
+    if {abs($y2 - $core_top) < 1.0} { dict lappend spans top $x1 $x2 }
+    if {abs($x1 - $core_left) < 1.0} { dict lappend spans left $y1 $y2 }
+    if {abs($x2 - $core_right) < 1.0} { dict lappend spans right $y1 $y2 }
+}
+set exclusions {}
+dict for {edge ends} $spans {
+    set from [expr {[tcl::mathfunc::min {*}$ends] - $pin_clearance}]
+    set to [expr {[tcl::mathfunc::max {*}$ends] + $pin_clearance}]
+    lappend exclusions -exclude $edge:$from-$to
 }
 
 set ingress_pins [get_ports {ing_*}]

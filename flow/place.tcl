@@ -59,5 +59,9 @@ foreach inst [$block getInsts] {
 puts [format "Placed: %d instances besides macros and fill, cell area %.1f um2, utilization %.1f%%" \
     $cell_count $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+# IR DROP WITH PLACED CELLS
+set ir_stage 4_place
+source $::env(FLOW_DIR)/ir_drop.tcl
+
 write_db $result_dir/4_place.odb
 write_def $result_dir/4_place.def

@@ -31,58 +31,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# SUPPLY PINS
-# The parent reaches the M7 straps only at the block's north and south edges,
-# so each strap gets a pin at both ends and nowhere else.
-set die [$block getDieArea]
-set pin_length [expr {int($supply_pin_length * $dbu)}]
-set m7 [[ord::get_db_tech] findLayer M7]
-set sources {}
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set bterm [$block findBTerm $net_name]
-    if {$bterm eq "NULL"} {
-        set bterm [odb::dbBTerm_create $net $net_name]
-    }
-    $bterm setIoType INOUT
-    $bterm setSigType [$net getSigType]
-    foreach wire [$net getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia]} continue
-            if {[$box getTechLayer] ne $m7 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
-            foreach {y1 y2} [list [$die yMin] [expr {[$die yMin] + $pin_length}] [expr {[$die yMax] - $pin_length}] [$die yMax]] {
-                set pin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $pin $m7 [$box xMin] $y1 [$box xMax] $y2
-                $pin setPlacementStatus FIRM
-                lappend sources $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {($y1 + $y2) / 2.0 / $dbu}] [expr {double([$box xMax] - [$box xMin]) / $dbu}]
-            }
-        }
-    }
-}
-
 # IR DROP AT THE FLOORPLAN
-# Fed only at the strap ends, with the macros at their stated power. The cells
-# are not placed yet and add their share at placement.
-foreach {master power} $macro_power_mw {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
-        }
-    }
-}
-foreach {net_name voltage} [list VDD $ir_voltage VSS 0.0] {
-    set_pdnsim_net_voltage -net $net_name -voltage $voltage
-    set source_file $report_dir/3_sources_$net_name.csv
-    set channel [open $source_file w]
-    foreach {name x y size} $sources {
-        if {$name eq $net_name} {
-            puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $voltage]
-        }
-    }
-    close $channel
-    analyze_power_grid -net $net_name -corner slow -vsrc $source_file \
-        -voltage_file $report_dir/3_ir_$net_name.csv -error_file $report_dir/3_grid_$net_name.txt
-}
+set ir_stage 3_power_grid
+source $::env(FLOW_DIR)/ir_drop.tcl
 
 write_db $result_dir/3_power_grid.odb

@@ -49,8 +49,8 @@ set tap_distance 25
 # spacing blocks 11 tracks of M6 or M7, so a pair every 5.12 um takes 27.5% of the
 # M7 tracks (limit 30%) and a pair every 7.68 um 18.3% of the M6 tracks (limit 20%).
 set rail_width 0.018
-set m5_width 0.504
-set m5_spacing 2.056
+set m5_width 0.792
+set m5_spacing 1.768
 set m5_pitch 5.12
 set m5_offset 0.5
 set m6_width 0.544
@@ -62,11 +62,12 @@ set m7_spacing 2.016
 set m7_pitch 5.12
 set m7_offset 0.5
 set v6_cut_pitch {0.34 0.08}
-set supply_pin_length 1.0
 
 # IR drop is judged at the typical corner with the macros at their stated power.
+# Until a workload gives the cells' power, they take the planning figure.
 set ir_voltage 0.7
 set macro_power_mw {fakeram_256x128 3.0 fakeram_256x64 2.0 fakeregfile_64x64 1.0}
+set cell_power_mw 20.0
 
 # PLACEMENT
 set place_density 0.70

@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+import os
+import subprocess
+import sys
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.path.join(ROOT, "build", "flow", "platform")
+LEFS = ["tech7.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef"]
+CASE = os.path.join(ROOT, "tests", "cases", "floorplan_bad")
+
+
+class CheckFloorplan(unittest.TestCase):
+    def test_bad_floorplan_fails(self):
+        result = subprocess.run(
+            [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+             "--def", os.path.join(CASE, "placed.def"), "--netlist", os.path.join(CASE, "synth.v"),
+             "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+             "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS]],
+            capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        for line in ("FAIL  aspect", "FAIL  utilization", "FAIL  orientation u_store.u_macro",
+                     "FAIL  pin sides: ing_valid on the east edge", "FAIL  scan flops"):
+            self.assertIn(line, result.stdout)
+        self.assertIn("PASS  upper layers", result.stdout)
+
+    def test_missing_file_fails(self):
+        result = subprocess.run(
+            [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+             "--def", os.path.join(CASE, "absent.def"), "--netlist", os.path.join(CASE, "synth.v"),
+             "--settings", os.path.join(ROOT, "flow", "settings.tcl"), "--lefs", os.path.join(PLATFORM, "tech7.lef")],
+            capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("could not run", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
