@@ -97,6 +97,11 @@ class Case:
             self._op(OP_BEAT, data, last)
             self.engine.beat(data, last)
 
+    def discarded(self, beats):
+        """Beats that wait in the FIFO and are discarded by the reset that follows."""
+        for index, data in enumerate(beats):
+            self._op(OP_BEAT, data, int(index == len(beats) - 1))
+
     def null(self):
         self.packet([header(model.TAG_NULL, 0)])
 
@@ -270,7 +275,7 @@ def workload(lanes):
     case = Case("workload", 1, lanes)
     case.limit(600)
     for trp in range(4):
-        case.configure(trp, standard_layout(100 + 37 * trp), process(0, 0), 0)
+        case.configure(trp, standard_layout(1100 + 737 * trp, k_offset=trp), process(0, 0), 0)
     case.read(model.ADDR_ID)
     case.wait()
 
@@ -308,23 +313,31 @@ def core_reset(lanes):
     case = Case("core_reset", 2, lanes)
     case.limit(300)
     channel = path_spectrum([(12.5, 1.0)], 50.0, 0.2)
-    case.configure(4, standard_layout(321), process(0, 0), 1000)
+    case.configure(4, standard_layout(3210), process(0, 0), 1000)
     case.occasion(4, 0, 2, 3, channel, four_symbols(), noise=3.0)
+    cfg = case.engine.trp_config(4)
+    beats = pack_res(case.block_values(cfg, 2, 3, channel))
+
+    # counters and CONTROL away from their reset values
+    case.write(model.ADDR_CONTROL, control(threshold_shift=2, beta_shift=5))
+    case.raw([(header(9, 0), 1)])
+    case.raw([(header(model.TAG_RE, len(beats), 4 << 44 | 2 << 39 | 1 << 38 | 3 << 27 | 3 << 19), 0), (beats[0], 1)])
+    case.wait()
+    case.read_counters()
+    case.read(model.ADDR_CONTROL)
     case.wait()
 
     # in mid RE block, with the next beat offered through the reset
-    cfg = case.engine.trp_config(4)
-    values = case.block_values(cfg, 2, 3, channel)
-    beats = pack_res(values)
     fields = 4 << 44 | 2 << 39 | 1 << 38 | 4 << 27 | 3 << 19
     case.raw([(header(model.TAG_RE, len(beats), fields), 0)] + [(beat, 0) for beat in beats[:10]])
     case.reset("core", phase=0, offer=beats[10])
     case.read(model.ADDR_ID)
     case.read(model.ADDR_CONTROL)
     case.read(model.ADDR_TRANSFORM_CYCLES)
-    case.read(model.ADDR_REPORTS)
+    case.read_counters()
     case.read(0x40 + 4 * 4)
-    case.read(0x80 + 4 * 8)
+    case.read(0x42 + 4 * 4)
+    case.read_tracker(8)
     case.wait()
 
     # in mid WRITE
@@ -334,7 +347,7 @@ def core_reset(lanes):
     case.wait()
 
     # while a transform runs, so its report is lost
-    case.configure(4, standard_layout(321), process(0, 0), 1000)
+    case.configure(4, standard_layout(3210), process(0, 0), 1000)
     case.occasion(4, 0, 6, 3, channel, four_symbols(), noise=3.0)
     case.idle(600)
     case.reset("core", phase=2)
@@ -342,12 +355,20 @@ def core_reset(lanes):
     case.read(model.ADDR_TRANSFORM_CYCLES)
     case.wait()
 
-    # release on the last phase, then a full occasion on a new profile
+    # while a report waits on rpt_ready with rpt_valid high; it is lost too
+    case.configure(4, standard_layout(3210), process(0, 0), 1000)
+    case.ready(0)
+    case.occasion(4, 0, 7, 3, channel, four_symbols(), noise=3.0)
+    case.idle(3500)
     case.reset("core", phase=3)
-    case.read(model.ADDR_ID)
-    case.configure(4, standard_layout(321), process(0, 0), 1000)
+    case.ready(100)
+    case.read(model.ADDR_REPORTS)
+    case.wait()
+
+    # a full occasion on an empty profile and a new tracker
+    case.configure(4, standard_layout(3210), process(0, 0), 1000)
     case.occasion(4, 0, 8, 3, channel, four_symbols(), noise=3.0)
-    case.read(0x80 + 4 * 8)
+    case.read_tracker(8)
     case.wait()
     case.read_counters()
     return case
@@ -383,8 +404,8 @@ def fe_reset(lanes):
     # while a transform runs: the queued occasion finishes, the beats waiting
     # in the FIFO behind it are discarded
     case.occasion(5, 1, 16, 4, channel, [1, 2, 3], noise=3.0)
-    values = case.block_values(cfg, 1, 4, channel)
-    case.block(5, 0, 1, 16, 4, values, 1, 0)
+    beats = pack_res(case.block_values(cfg, 1, 4, channel))
+    case.discarded([header(model.TAG_RE, len(beats), 5 << 44 | 1 << 39 | 1 << 38 | 16 << 27 | 4 << 19)] + beats)
     case.idle(100)
     case.reset("fe")
     case.read(model.ADDR_ABORTS)
@@ -401,6 +422,7 @@ def errors(lanes):
     # R5 and S6: header errors, cut and overrun blocks, aborts
     case = Case("errors", 4, lanes)
     case.limit(300)
+    case.gaps(25)
     case.write(model.ADDR_CONTROL, control(peak_shift=2))
     small = layout(77, 3, 0, 0, 24)
     case.configure(6, small, process(0, 0), 0)
@@ -412,8 +434,10 @@ def errors(lanes):
     # unknown tags, the first a single beat with ing_last
     case.raw([(header(5, 0), 1)])
     case.read(model.ADDR_HEADER_ERRORS)
+    case.wait()
     case.raw([(header(15, 2), 0), (1, 0), (2, 1)])
     case.read(model.ADDR_HEADER_ERRORS)
+    case.wait()
 
     # wrong lengths
     case.raw([(header(model.TAG_READ, 1, model.ADDR_ID), 0), (0, 1)])
@@ -421,6 +445,8 @@ def errors(lanes):
     case.read(0x40 + 4 * 6)
     case.raw([(header(model.TAG_WRITE, 1, 0x40 + 4 * 6), 0), (123, 0), (456, 1)])
     case.read(0x40 + 4 * 6)
+    case.read(model.ADDR_HEADER_ERRORS)
+    case.wait()
     case.null()
 
     # RE blocks rejected at the header
@@ -431,6 +457,7 @@ def errors(lanes):
              + [(b, 0) for b in beats[:-1]] + [(beats[-1], 1)])
     case.read(model.ADDR_ABORTS)
     case.read(model.ADDR_HEADER_ERRORS)
+    case.wait()
 
     # cut short, then overrun: both abort their occasion
     for sfn in (2, 3):
@@ -442,6 +469,7 @@ def errors(lanes):
         else:
             case.raw([(header(model.TAG_RE, len(second), fields), 0)] + [(b, 0) for b in second] + [(0, 1)])
         case.read(model.ADDR_ABORTS)
+        case.wait()
 
     # a first block of another stream aborts the open occasion
     case.block(6, 0, 0, 4, 1, case.block_values(cfg, 0, 1, channel), 1, 0)
@@ -476,6 +504,7 @@ def readback(lanes):
     for addr in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x3F, 0x40, 0x41, 0x42, 0x43, 0x7F,
                  0x80, 0x81, 0x82, 0x83, 0xFF):
         case.read(addr)
+    case.wait()
 
     # read-only and unlisted addresses ignore writes; fields are masked
     for addr in (0x00, 0x03, 0x04, 0x07, 0x43, 0x80, 0x81, 0x82, 0x83, 0x02, 0x20):
@@ -483,12 +512,15 @@ def readback(lanes):
         case.read(addr)
     case.write(model.ADDR_CONTROL, 0xFFFFFFFF)
     case.read(model.ADDR_CONTROL)
+    case.wait()
     case.write(model.ADDR_CONTROL, 0x00003331)
     case.read(model.ADDR_CONTROL)
+    case.wait()
     case.write(model.ADDR_CONTROL, model.CONTROL_RESET)
     for reg in range(3):
         case.write(0x40 + 4 * 12 + reg, 0xFFFFFFFF)
         case.read(0x40 + 4 * 12 + reg)
+        case.wait()
         case.write(0x40 + 4 * 12 + reg, 0)
         case.read(0x40 + 4 * 12 + reg)
 
@@ -547,6 +579,7 @@ def fullscale(lanes):
     # R1, R3 and S4: full-scale 45-degree inputs and exponent changes
     case = Case("fullscale", 6, lanes)
     case.limit(300)
+    case.ready(85)
     full = 32767
 
     # descrambled spectrum at full scale and 45 degrees: an impulse at tap 0
@@ -595,6 +628,7 @@ def phase_steps(lanes):
     # 160 ms gaps, tracked with the right integer count
     case = Case("phase_steps", 8, lanes)
     case.limit(600)
+    case.ready(80)
     slots_per_frame = 10
     channel = path_spectrum([(24.0, 1.0)], 50.0)
 
@@ -631,7 +665,7 @@ def phase_steps(lanes):
         case.read_tracker(stream)
 
     # mu = 1: 20 slots a frame, 160 ms apart
-    case.write(model.ADDR_CONTROL, control(mu=1))
+    case.write(model.ADDR_CONTROL, control(mu=1, beta_shift=31))
     case.configure(7, standard_layout(707), process(0, 0, 1), round(3.2 / 320 * 2 ** 24))
     for index in range(2):
         time = 12 * 20 + 13 + index * 320
@@ -674,6 +708,16 @@ def profile_restart(lanes):
     case.wait()
     case.read_tracker(18)
     case.read_tracker(19)
+
+    # a first path 14 dB below the peak: found at threshold_shift 5, not at 3
+    case.gaps(20)
+    weak = path_spectrum([(40.0, 0.2), (60.0, 1.0)], 40.0, 0.45)
+    case.configure(10, standard_layout(2020, k_offset=3), process(0, 8, 1), 0)
+    case.occasion(10, 0, 7, 1, weak, four_symbols(), noise=2.0)
+    case.wait()
+    case.write(model.ADDR_CONTROL, control(threshold_shift=5, peak_shift=2))
+    case.occasion(10, 0, 9, 1, weak, four_symbols(), noise=2.0)
+    case.wait()
     case.read_counters()
     return case
 
