@@ -42,8 +42,7 @@ module ingress_parser
     FIRST_CHECK,
     FIRST_START,
     CLEAR,
-    RE_DATA,
-    MEASURE
+    RE_DATA
   } state_t;
 
   typedef struct packed {
@@ -62,7 +61,8 @@ module ingress_parser
   trp_cfg_t    sampled;
   logic [10:0] beat_count;
   logic        open;
-  logic        abort_pending;
+  logic        token_pending;   // measurement token not yet sent
+  logic        token_aborted;
   logic        release_pending;
   logic        store_lent;
   logic [STREAMS-1:0] restart;
@@ -192,8 +192,9 @@ module ingress_parser
   logic start;
   logic issue_read;
   logic issue_write;
-  logic issue_measure;
-  logic issue_abort;
+  logic block_end;
+  logic occasion_end;
+  logic issue_token;
   logic release_now;
 
   assign slot_free = cmd_toggle == cmd_taken_toggle;
@@ -204,7 +205,7 @@ module ingress_parser
   always_comb begin
     case (state)
       DISCARD, HEADER: fifo_ready = 1'b1;
-      WRITE_DATA: fifo_ready = slot_free && !abort_pending;
+      WRITE_DATA: fifo_ready = slot_free && !token_pending;
       RE_DATA: fifo_ready = accept;
       default: fifo_ready = 1'b0;
     endcase
@@ -224,7 +225,7 @@ module ingress_parser
           TAG_NULL: header_error = length != 12'd0 || !header_last;
           TAG_READ: begin
             header_error = length != 12'd0 || !header_last;
-            issue_read = !header_error && slot_free && !abort_pending;
+            issue_read = !header_error && slot_free && !token_pending;
           end
           TAG_WRITE: header_error = length != 12'd1 || header_last;
           TAG_RE: header_error = !first_block && !(open && stream == desc.stream && block_ok);
@@ -243,10 +244,26 @@ module ingress_parser
   end
 
   assign issue_write = state == WRITE_DATA && pop && fifo_last && !fe_rst_core;
-  assign issue_measure = state == MEASURE && slot_free && !abort_pending && !fe_rst_core;
-  assign issue_abort = abort_pending && slot_free;
-  assign start = state == FIRST_START && !abort_pending && !release_pending && store_ok && pipeline_empty && !fe_rst_core;
+  assign issue_token = token_pending && slot_free;
+  assign start = state == FIRST_START && !token_pending && !release_pending && store_ok && pipeline_empty && !fe_rst_core;
   assign abort_now = open && (fe_rst_core || (state == FIRST_CHECK && block_ok) || (state == RE_DATA && header_error));
+
+  // A block ends with its last payload beat, or with its header when it has
+  // none. The occasion is complete when its last block ends, and a front-end
+  // reset after that point no longer aborts it.
+  always_comb begin
+    case (state)
+      DECODE: block_end = tag == TAG_RE && !first_block && !header_error && accept && beats == 11'd0;
+      CLEAR: block_end = clear_row == 8'd255 && beats == 11'd0;
+      RE_DATA: block_end = pop && framing_ok && final_beat;
+      default: block_end = 1'b0;
+    endcase
+    if (fe_rst_core) begin
+      block_end = 1'b0;
+    end
+  end
+
+  assign occasion_end = block_end && last_block;
   assign release_now = release_pending && pipeline_empty;
 
   // PARSER STATE
@@ -275,11 +292,7 @@ module ingress_parser
           end else if (tag == TAG_RE && first_block) begin
             state <= FIRST_WAIT;
           end else if (tag == TAG_RE && accept) begin
-            if (beats != 11'd0) begin
-              state <= RE_DATA;
-            end else begin
-              state <= last_block ? MEASURE : HEADER;
-            end
+            state <= beats != 11'd0 ? RE_DATA : HEADER;
           end
         end
         WRITE_DATA: begin
@@ -288,7 +301,7 @@ module ingress_parser
           end
         end
         FIRST_WAIT: begin
-          if (slot_free && !abort_pending) begin
+          if (slot_free && !token_pending) begin
             state <= FIRST_CHECK;
           end
         end
@@ -306,11 +319,7 @@ module ingress_parser
         end
         CLEAR: begin
           if (clear_row == 8'd255) begin
-            if (beats != 11'd0) begin
-              state <= RE_DATA;
-            end else begin
-              state <= last_block ? MEASURE : HEADER;
-            end
+            state <= beats != 11'd0 ? RE_DATA : HEADER;
           end
         end
         RE_DATA: begin
@@ -318,13 +327,8 @@ module ingress_parser
             if (!framing_ok) begin
               state <= fifo_last ? HEADER : DISCARD;
             end else if (final_beat) begin
-              state <= last_block ? MEASURE : HEADER;
+              state <= HEADER;
             end
-          end
-        end
-        MEASURE: begin
-          if (issue_measure) begin
-            state <= HEADER;
           end
         end
         default: state <= DISCARD;
@@ -381,25 +385,25 @@ module ingress_parser
   always_ff @(posedge clk) begin
     if (core_rst) begin
       open <= 1'b0;
-      abort_pending <= 1'b0;
+      token_pending <= 1'b0;
+      token_aborted <= 1'b0;
       release_pending <= 1'b0;
       store_lent <= 1'b0;
       ing_release <= 1'b0;
     end else begin
       ing_release <= release_now;
-      if (abort_now) begin
-        open <= 1'b0;
-      end else if (start) begin
+      if (start) begin
         open <= 1'b1;
-      end else if (issue_measure) begin
+      end else if (abort_now || occasion_end) begin
         open <= 1'b0;
       end
-      if (abort_now) begin
-        abort_pending <= 1'b1;
-      end else if (issue_abort) begin
-        abort_pending <= 1'b0;
+      if (abort_now || occasion_end) begin
+        token_pending <= 1'b1;
+        token_aborted <= abort_now;
+      end else if (issue_token) begin
+        token_pending <= 1'b0;
       end
-      if (issue_measure) begin
+      if (issue_token && !token_aborted) begin
         release_pending <= 1'b1;
       end else if (release_now) begin
         release_pending <= 1'b0;
@@ -455,7 +459,7 @@ module ingress_parser
       restart_set[{address[5:2], 1'b0}] = 1'b1;
       restart_set[{address[5:2], 1'b1}] = 1'b1;
     end
-    if (issue_abort && desc.restart) begin
+    if (issue_token && token_aborted && desc.restart) begin
       restart_set[desc.stream] = 1'b1;
     end
     if (start) begin
@@ -476,21 +480,14 @@ module ingress_parser
     if (core_rst) begin
       cmd_toggle <= 1'b0;
       cmd <= '0;
-    end else if (issue_abort) begin
+    end else if (issue_token) begin
       cmd_toggle <= !cmd_toggle;
       cmd <= '0;
       cmd.kind <= CMD_MEASURE;
       cmd.stream <= desc.stream;
       cmd.sfn <= desc.sfn;
       cmd.slot <= desc.slot;
-      cmd.aborted <= 1'b1;
-    end else if (issue_measure) begin
-      cmd_toggle <= !cmd_toggle;
-      cmd <= '0;
-      cmd.kind <= CMD_MEASURE;
-      cmd.stream <= desc.stream;
-      cmd.sfn <= desc.sfn;
-      cmd.slot <= desc.slot;
+      cmd.aborted <= token_aborted;
     end else if (issue_write) begin
       cmd_toggle <= !cmd_toggle;
       cmd <= '0;
@@ -514,20 +511,22 @@ module ingress_parser
       if (header_error) begin
         header_errors <= header_errors + 16'd1;
       end
-      if (issue_abort) begin
+      if (issue_token && token_aborted) begin
         aborts <= aborts + 16'd1;
       end
     end
   end
 
-  assign busy = (state != DISCARD && state != HEADER) || !pipeline_empty || abort_pending ||
+  assign busy = (state != DISCARD && state != HEADER) || !pipeline_empty || token_pending ||
                 release_pending || store_lent;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!(issue_abort && (issue_measure || issue_write || issue_read)))
+      assert (!(issue_token && (issue_write || issue_read)))
         else $error("two commands in one cycle");
+      assert (!(token_pending && (abort_now || occasion_end)))
+        else $error("second measurement token while one waits");
     end
   end
 
