@@ -279,7 +279,7 @@ Global registers
      - REPORTS
      - RO
      - 0
-     - 15:0 measurement reports sent (wraps)
+     - 15:0 measurement reports formed, aborted ones included (wraps)
    * - 0x05
      - ABORTS
      - RO
@@ -297,7 +297,12 @@ Global registers
      - 15:0 reports with the slip flag (wraps)
 
 The reset value of CONTROL gives mu = 0, threshold_shift = 3, peak_shift = 3
-and beta_shift = 6.
+and beta_shift = 6. A change of CONTROL applies to each unit from the next
+occasion that the unit starts, so for occasions in flight the order is free.
+
+REPORTS and SLIPS count a report on the edge where its last beat enters the
+report link's output register. A READ of either therefore counts exactly the
+reports whose causes arrived before the READ.
 
 Per-TRP configuration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +364,10 @@ to 0.
    * - 3
      - TIME
      - 16:0 time of the last update in slots
+
+A restart at an occasion without a first path clears ``initialized`` and leaves
+the rest of the tracker as it was; the next measured occasion starts it from
+the rate seed (*Carrier-phase tracking* in the design plan).
 
 Report packets
 --------------
@@ -422,7 +431,8 @@ Measurement report (three beats)
 
 Unlisted bits are 0. For an aborted occasion beats 1 and 2 are 0, and the
 exponent and occasion count are 0. With no first path beat 1 holds only the
-peak power and beat 2 is 0.
+peak power and beat 2 is 0. At an occasion that starts the tracker (after a
+core reset or a restart) the residual and the slip flag are 0.
 
 Read-back response (two beats)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,6 +487,12 @@ READ packet. Where requests meet on one register or resource:
 A report waits while ``rpt_ready`` is low, and the tracker update of the next
 occasion of any stream waits behind it, so backpressure stalls the pipeline and
 never reorders or drops a report.
+
+A response is formed on the edge where its second beat enters the report
+link's output register, and carries the register value held on that edge. Up
+to 32 READs and occasions wait for the report link at a time. While 32 wait,
+the parser holds its next command to the report unit (a WRITE, a READ or the
+end of an occasion), and the ingress link backs up behind it.
 
 Aborted occasions
 ~~~~~~~~~~~~~~~~~

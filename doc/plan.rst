@@ -545,14 +545,15 @@ Derotation and the reference ramp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each stream has a reference phase ramp that stays fixed while its profile
-accumulates. At the occasion that starts a profile (restart, or the first
+accumulates, unless the tracker starts anew (see *Reference ramp*). At the
+occasion that starts a profile (restart, or the first
 occasion after the profile was emptied) the ramp is latched from the tracker:
 ``ref_phase`` is the fraction of the tracker's predicted phase (16 bits, in
 units of 2^-16 cycle; 0 when the tracker is not initialized), ``ref_rate`` the
 tracker's rate, and ``ref_time`` the occasion's time in slots. At every occasion
 the removed phase is::
 
-    removed = (ref_phase + ((ref_rate * (time - ref_time)) >>> 8)) mod 2^16
+    removed = (ref_phase + ((ref_rate * ((time - ref_time) mod (1024 * slots_per_frame))) >>> 8)) mod 2^16
 
 with the product in the tracker's units (rate in 2^-24 cycle per slot, time in
 slots, see *Carrier-phase tracking*). Every tap v of the new window is
@@ -692,6 +693,11 @@ occasion is ``dt = (time - last_time) mod (1024 * slots_per_frame)`` (second
 review case 3: the frame number is carried in the header so that occasions 20,
 40, 80 or 160 ms apart are told apart).
 
+The slot is not checked against ``slots_per_frame``, so ``time`` is at most
+1,023 * 80 + 255 and fits in 17 bits. The modulo is exact for every pair of
+17-bit times. Because ``1024 * slots_per_frame = 5 * 2^(11 + mu)``, the RTL
+reduces only the bits of the difference above 2^(11 + mu), modulo 5.
+
 Measured angle
 ~~~~~~~~~~~~~~
 
@@ -711,16 +717,167 @@ For a stream whose tracker is initialized::
     rate     = rate + ((residual <<< 8) >>> beta_shift)
     slip     = |residual| > 16384 (a quarter cycle)
 
-``beta_shift`` is a global register (default 6; 31 freezes the rate). For a
-stream that is not initialized, or whose descriptor has ``restart`` set::
+The product ``rate * dt`` is exact (49 bits), ``phase`` wraps modulo 2^48 and
+``rate`` modulo 2^32. ``beta_shift`` is a global register (default 6). For 0 to
+30 the shift is arithmetic on the 24-bit value ``residual <<< 8``, so shifts of
+24 to 30 add 0 or -1. At 31 the rate is left unchanged.
 
-    phase = meas (integer cycles 0), rate = rate_seed, slip = 0
+For a stream that is not initialized, or whose descriptor has ``restart`` set::
 
-and the stream becomes initialized. ``last_time = time`` in both cases. A report
-with no first path or an aborted stream leaves the tracker unchanged.
+    phase = meas (integer cycles 0), rate = rate_seed, residual = 0, slip = 0
+
+and the stream becomes initialized. ``last_time = time`` in both cases.
+
+An occasion without a first path leaves the tracker unchanged, with one
+exception: when its descriptor has ``restart`` set, the tracker becomes
+uninitialized, so that the restart is not lost and the next measured occasion
+starts from the seed. Aborted occasions never reach the phase unit.
+
+The rate loop has one pole. With a constant true rate, the rate error is
+multiplied by ``1 - dt / 2^beta_shift`` at each update, so the loop settles only
+while ``dt < 2^(beta_shift + 1)`` slots, and in one update at
+``dt = 2^beta_shift``. The default of 6 holds gaps up to 127 slots (20 ms at
+mu = 1 is 40 slots). Occasions 160 ms apart at mu = 1 (320 slots) need a
+``beta_shift`` of 8 or more. The first update after a start books the right
+cycle count only while the seed's error times ``dt`` stays below half a cycle.
+
+Reference ramp
+~~~~~~~~~~~~~~
+
+The phase unit keeps the ramp of *Derotation and the reference ramp* for each
+stream (``ref_phase`` 16 bits, ``ref_rate`` 32 bits, ``ref_time`` 17 bits) and
+answers every ramp request with the removed phase of the occasion. With
+``ramp_new`` set it first latches the ramp::
+
+    ref_phase = pred[15:0] if the tracker is initialized, else 0
+    ref_rate  = rate
+    ref_time  = time
+
+with ``pred`` as in *Update*, at the occasion's time. The removed phase is then,
+for every request::
+
+    removed = (ref_phase + ((ref_rate * ((time - ref_time) mod (1024 * slots_per_frame))) >>> 8)) mod 2^16
+
+A ramp latched from a tracker that is not initialized, or that is about to
+restart, carries no useful rate. When a measured occasion starts the tracker
+(the second case of *Update*), the unit therefore also sets
+``ref_phase = removed`` of that occasion, ``ref_rate = rate_seed`` and
+``ref_time = time``. The window of that occasion was derotated by exactly that
+phase, so later occasions of the same profile are derotated coherently at the
+seeded rate. Windows accumulated earlier in the same profile, which happens
+only after occasions without a first path, keep the old ramp.
+
+The phase unit serves a waiting path record before a ramp request, and
+answers a ramp request only while no result of its own waits for the report
+unit. The profile unit presents the path record of an occasion before it
+requests the ramp of the next one. A ramp is therefore always latched from a
+tracker that holds every earlier occasion of its stream.
+
+Sequence in the phase unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit handles one occasion at a time, and every step is far shorter than a
+transform, so it uses one iterative CORDIC and one serial multiplier (one bit
+of ``dt`` per cycle) for both requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - work
+   * - time
+     - 1
+     - occasion time from sfn and slot; CORDIC loaded from the tap
+   * - span
+     - 2
+     - difference to ``last_time`` (or ``ref_time``), then the modulo
+   * - multiply
+     - 17
+     - ``rate * dt`` one bit a cycle, CORDIC iterations 0 to 15 alongside
+   * - predict and update
+     - 3
+     - ``pred`` and ``meas``, ``residual``, new phase, rate and slip
+   * - hand-over
+     - 1 or more
+     - result held until the report unit takes it
+
+A ramp request ends after the multiply with the removed phase and a
+one-cycle ``ramp_ack``. A path record takes about 24 cycles before its result
+is offered. ``path_ready`` is given on the edge that writes the tracker, that
+is, the first core edge that sees ``result_taken_toggle`` equal to
+``result_toggle``, so the profile unit holds its record until the report unit
+has taken the result. ``mu`` and ``beta_shift`` are sampled when the unit
+starts a request.
 
 CORDIC
 ~~~~~~
 
-Written with the phase unit; see the section of the same name in this
-document's later revision.
+The tap (hI, hQ) is first turned into the right half-plane. z is the angle
+accumulator in 2^-20 cycle, 20 bits, and wraps modulo 2^20::
+
+    if hI < 0:  x = -hI, y = -hQ, z = 2^19
+    else:       x =  hI, y =  hQ, z = 0
+    x = x << 3
+    y = y << 3
+
+Then 16 iterations, i = 0 to 15, each with the values before the iteration on
+the right::
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+and the angle is rounded to 16 bits::
+
+    angle = rnd(z, 4) mod 2^16
+
+with ``A[i] = round(2^20 * atan(2^-i) / (2*pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - A[i]
+     - 131072
+     - 77376
+     - 40884
+     - 20753
+     - 10417
+     - 5213
+     - 2607
+     - 1304
+   * - i
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - A[i]
+     - 652
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+Only the angle is used, so the CORDIC gain (about 1.647) needs no
+correction. It bounds x below 2^18 * sqrt(2) * 1.647 < 2^20, and x and y are
+held as 21-bit signed values. The three guard bits and the 2^-20 accumulator
+keep the angle within 1.5 units of 2^-16 cycle of the exact atan2 for taps
+with a component of magnitude 1,024 or more. A zero tap takes the first branch
+at every iteration and gives rnd(sum of A, 4) = 18,183. It never comes with a
+first path, since its power is zero and the interpolation denominator is
+then zero.
