@@ -53,6 +53,8 @@ module prs_phase
   logic [4:0]         count;
   logic [16:0]        time_now;
   logic signed [17:0] difference;
+  logic [47:0]        phase_held;
+  logic [31:0]        rate_held;
   logic [47:0]        predicted;
   logic [15:0]        measured_phase;
   logic signed [15:0] residual;
@@ -176,6 +178,15 @@ module prs_phase
     endcase
   end
 
+  // The stream's phase and rate are held from LOAD on, so that the adders below
+  // start from registers instead of the 32-way multiplexers.
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      phase_held <= phase;
+      rate_held <= rate;
+    end
+  end
+
   // RATE TIMES ELAPSED SLOTS
   phase_multiplier u_multiplier (
     .clk,
@@ -202,7 +213,7 @@ module prs_phase
     if (!ramp_new) begin
       ramp_sum = ref_phase + product[23:8];
     end else if (initialized) begin
-      ramp_sum = phase[15:0] + product[23:8];
+      ramp_sum = phase_held[15:0] + product[23:8];
     end else begin
       ramp_sum = '0;
     end
@@ -224,7 +235,7 @@ module prs_phase
   always_ff @(posedge clk) begin
     case (state)
       PREDICT: begin
-        predicted <= phase + {{7{product[48]}}, product[48:8]};
+        predicted <= phase_held + {{7{product[48]}}, product[48:8]};
         measured_phase <= angle + path.removed;
       end
       RESIDUAL: begin
@@ -243,7 +254,7 @@ module prs_phase
           slip <= 1'b0;
         end else begin
           phase_next <= predicted + {{32{residual[15]}}, residual};
-          rate_next <= rate + rate_step;
+          rate_next <= rate_held + rate_step;
           slip <= residual > 16'sd16384 || residual < -16'sd16384;
         end
       end
@@ -295,7 +306,7 @@ module prs_phase
     .track_forget,
     .ramp_write,
     .ramp_phase      (ramp_job ? ramp_sum : path.removed),
-    .ramp_rate       (ramp_job ? rate : path.rate_seed),
+    .ramp_rate       (ramp_job ? rate_held : path.rate_seed),
     .ramp_time       (time_now),
     .readback_stream,
     .readback_reg,
