@@ -233,9 +233,11 @@ A packet is rejected, and counted in ``HEADER_ERRORS``, when:
 After a header error the parser discards beats up to and including the next
 beat with ``ing_last``; when the beat on which the error is found carries
 ``ing_last`` itself, the discard ends with it. A rejected RE block adds nothing
-to the store when the error is found on its header. An RE block that is cut
-short (early ``ing_last``) or that overruns its length has already added some
-REs, so its occasion is aborted (see *Aborted occasions*).
+to the store when the error is found on its header, and a rejected first block
+leaves the open occasion as it was. An error found on a payload beat of an RE
+block (an early ``ing_last``, or none on the last beat of its length) aborts
+the block's occasion (see *Aborted occasions*), which counts in both
+``HEADER_ERRORS`` and ``ABORTS``.
 
 A NULL packet is always discarded without effect.
 
@@ -497,10 +499,17 @@ end of an occasion), and the ingress link backs up behind it.
 Aborted occasions
 ~~~~~~~~~~~~~~~~~
 
-An occasion is aborted by a front-end reset while it is being taken in, by an
-RE block cut short or overrunning, or by a ``first`` block of any stream before
-its ``last`` block. Its partial sum is discarded, its report has the aborted
-flag, ``ABORTS`` counts it, and its profile and tracker are unchanged.
+An occasion is taken in from the parsing of its first block's header to the
+parsing of the last beat of its last block. It is aborted by a front-end reset
+while it is being taken in, by an RE block cut short or overrunning, or by an
+accepted ``first`` block of any stream before its ``last`` block. Its partial
+sum is discarded, its report has the aborted flag, ``ABORTS`` counts it, and its
+profile and tracker are unchanged. A restart that the occasion took from a
+configuration write stays marked for the stream's next occasion.
+
+A front-end reset that arrives while the header of a first block waits for
+earlier WRITEs or for the working store discards that header with the FIFO
+contents. That occasion never starts and has no report.
 
 Resets
 ------

@@ -241,6 +241,12 @@ where ``slot`` is the slot within the frame from the RE block header (0 to
 159) and ``l`` the symbol within the slot (0 to 13). RE m uses the bits
 ``c0 = c(2m)`` and ``c1 = c(2m + 1)``.
 
+The unit does not run the registers through the first 1,600 steps. Since x1
+always starts from the same state, x1(1600..1630) is a constant, and
+x2(1600..1630) is a constant 31 x 31 matrix over GF(2) applied to c_init. From
+there both registers advance four steps a beat. The product in c_init is formed
+over two pipeline stages, with the multiplier split at bit 6.
+
 Descrambling
 ~~~~~~~~~~~~
 
@@ -250,8 +256,9 @@ With ``a = 1 - 2*c0`` and ``b = 1 - 2*c1`` the RE (I, Q) is multiplied by
     dI = a*I + b*Q
     dQ = a*Q - b*I
 
-and then shifted: ``sI = dI >>> ingress_shift``, ``sQ = dQ >>> ingress_shift``
-(17-bit values before the shift). The sqrt(2) gain and the number of
+and then shifted: ``sI = dI >>> ingress_shift``, ``sQ = dQ >>> ingress_shift``.
+dI and dQ are 18-bit values, because dI reaches 65,536 for I = Q = -32,768 with
+a = b = -1. The sqrt(2) gain and the number of
 repetitions combined into one bin are covered by ``ingress_shift``, which is
 counted into the exponent.
 
@@ -303,14 +310,90 @@ ingress unit hands them over in the descriptor fields of the same names with
 The read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The store's read latency is three cycles and a write lands one cycle after it is
-issued, so an RE's word is read, updated and written back over five cycles. Two
-REs of one beat that fall into one word are combined before the write. Before
-issuing a read, the ingress unit compares the word address with every word still
-in its read-modify-write pipeline and stalls until that word has been written
-(the R4 hazard: with bit-reversed storage the last beat of one symbol and the
-first beat of the next can hit one word). The two REs of one beat that fall into
-different words of one bank take two cycles.
+A read request in cycle t returns the word in cycle t + 3. The unit adds the
+RE there and drives the write request of the whole word in cycle t + 4, and the
+macro writes it at the end of cycle t + 5. The two REs of one beat are K bins
+apart, while the points of one word are 2,048 bins apart, so they never share a
+word and each RE has its own read-modify-write.
+
+A read request waits in two cases:
+
+* its word is the word of a read requested in one of the three cycles before,
+  since that update is not yet in the macro and the macro has no write mask (the
+  R4 hazard: with bit-reversed storage the last beat of one symbol and the first
+  beat of the next can hit one word);
+* its bank takes a write request in the same cycle, since each bank has one
+  port.
+
+The two REs of one beat that fall into one bank go in two cycles. Otherwise a
+beat goes in every cycle. A new block costs two cycles, one for its header and
+one for the start of its sequence, so the first beat of a block can follow the
+last beat of the one before by three cycles. An assertion checks every write
+against the younger reads of the same word.
+
+The cycle model in ``model/r4_sweep.py`` follows this pipeline and the parser's
+block timing with the FIFO never empty, and counts the updates that each point
+receives. We checked it against the RTL read trace for 172 PRBs and comb 12
+(every read request in the same cycle). It walks every bandwidth from 24 to
+272 PRBs in steps of 4, every comb size, and every ordered pair of comb offsets
+for two blocks back to back. Pairs suffice because within one block a word
+comes back only after 2,048 bins, that is at least 85 beats. The results are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - block pairs
+     - pairs with stale writes
+   * - word compare and bank check
+     - 12,600
+     - 0
+   * - bank check only
+     - 12,600
+     - 22 (172 PRBs with K = 4, 6 and 12, and 176 PRBs with K = 12)
+
+Over the whole sweep the pipeline takes 1.48 cycles a beat, headers included.
+With K = 2 and 4 it takes about 1.15, and with K = 6 and 12 about 1.55, where
+write-backs meet more reads in their bank. The link delivers a beat every 5.5
+core cycles, so only the drain of a full FIFO after a transform runs at this
+rate.
+
+Parser and occasion control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser takes one beat a cycle. Commands cross to ``u_config`` one at a
+time, so a packet that needs one waits while the previous command has not been
+taken. The measurement token of an occasion is sent when the last beat of its
+last block is parsed. No READ can come between the header of a block and its
+last beat, so tokens and READs still leave in the order of the last blocks'
+headers and the READ packets.
+
+At the header of a first block the parser waits until every earlier command
+has been taken, so that every earlier WRITE has been applied, and then samples
+``trp_cfg`` of the block's TRP. A block that fails a check is counted and has no
+other effect. Otherwise an open occasion is aborted, and the parser waits until
+the ingress unit owns the store, the previous occasion has been released and
+the pipeline is empty. It then loads the descriptor, takes the stream's restart
+flag, clears the 2,048 words in 256 cycles (eight banks at a time) and goes on
+with the block.
+
+We keep the 32 restart flags in the ingress unit, reset only by ``core_rst``. A
+WRITE to LAYOUT, PROCESS or RATE_SEED of TRP t sets the flags of streams 2t and
+2t + 1, and a stream's flag goes into ``restart`` of the descriptor at its next
+first block. An aborted occasion gives its flag back, because its profile and
+tracker stay as they were.
+
+An occasion is open from the start of its first block until the last beat of
+its last block is parsed. A front-end reset, an accepted first block or an
+error on a payload beat aborts an open occasion. The parser then sends the
+token with the aborted flag and counts it in ``aborts``. The partial sum stays
+in the store until the next first block clears it, and the descriptor never
+leaves the unit. A front-end reset while a first block's header waits drops the
+header, and nothing is aborted.
+
+``ing_release`` is pulsed once the token has been sent and the last write has
+been issued. After it the unit leaves the store alone until ``store_owner``
+has moved away from ``OWNER_INGRESS`` and back.
 
 Working store
 -------------
