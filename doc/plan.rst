@@ -352,6 +352,10 @@ comes back only after 2,048 bins, that is at least 85 beats. The results are:
      - 12,600
      - 22 (172 PRBs with K = 4, 6 and 12, and 176 PRBs with K = 12)
 
+Run with ``--step 1``, the sweep covers all 49,800 pairs of every bandwidth. It
+finds no stale write with the word compare and 46 pairs without it, all between
+171 and 176 PRBs, where 12 * n_prb is close to 2,048.
+
 Over the whole sweep the pipeline takes 1.48 cycles a beat, headers included.
 With K = 2 and 4 it takes about 1.15, and with K = 6 and 12 about 1.55, where
 write-backs meet more reads in their bank. The link delivers a beat every 5.5
