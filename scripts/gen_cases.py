@@ -319,6 +319,7 @@ def core_reset(lanes):
     beats = pack_res(case.block_values(cfg, 2, 3, channel))
 
     # counters and CONTROL away from their reset values
+    case.wait()
     case.write(model.ADDR_CONTROL, control(threshold_shift=2, beta_shift=5))
     case.raw([(header(9, 0), 1)])
     case.raw([(header(model.TAG_RE, len(beats), 4 << 44 | 2 << 39 | 1 << 38 | 3 << 27 | 3 << 19), 0), (beats[0], 1)])
@@ -566,7 +567,8 @@ def readback(lanes):
     for addr in (0x00, 0x04, 0x80 + 4 * 20, 0x81 + 4 * 20, 0x41 + 4 * 10):
         case.read(addr)
     case.occasion(11, 0, 24, 1, channel_b, four_symbols(), noise=2.0)
-    for index in range(24):
+    # more than the 32 queue entries, so the parser holds and the link backs up
+    for index in range(40):
         case.read((0x80 + 4 * 22 + index % 4) if index % 3 else model.ADDR_REPORTS)
     case.idle(6000)
     case.ready(70)
@@ -632,6 +634,8 @@ def phase_steps(lanes):
     slots_per_frame = 10
     channel = path_spectrum([(24.0, 1.0)], 50.0)
 
+    # 160-slot gaps need beta_shift 8 or more for the rate loop to settle
+    case.write(model.ADDR_CONTROL, control(beta_shift=8))
     # S2: 10.2 cycles per occasion at 20 ms, rate seeded at 10.0
     case.configure(7, standard_layout(707), process(0, 0, 1), round(10.0 / 20 * 2 ** 24))
     # S3: 2.6 cycles per 160 ms, same slot number 16 frames apart
