@@ -111,21 +111,20 @@ module report_formatter
   end
 
   // LINK REGISTERS
+  // Data and last are cleared with valid, since the link shows zeros between beats.
   always_ff @(posedge clk) begin
     if (half_rst) begin
       rpt_valid <= 1'b0;
+      rpt_data <= '0;
       rpt_last <= 1'b0;
     end else if (advance) begin
       rpt_valid <= 1'b1;
+      rpt_data <= beat_data;
       rpt_last <= beat_last;
     end else if (rpt_ready) begin
       rpt_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      rpt_data <= beat_data;
+      rpt_data <= '0;
+      rpt_last <= 1'b0;
     end
   end
 
