@@ -121,7 +121,10 @@ Ports
 A beat moves on a rising edge of its link's clock when valid and ready are both
 high. The sender must hold valid, data and last stable until the beat moves.
 While ``rpt_valid`` is low, ``rpt_data`` and ``rpt_last`` are 0. Every port is
-registered inside the block.
+registered inside the block. ``rpt_ready`` is the one input that reaches logic
+before a register, because a sender on a valid/ready link must know on the same
+edge whether its beat moved. It drives only the load enables of the report
+link's output registers and the report unit's next-beat logic.
 
 Ingress packets
 ---------------

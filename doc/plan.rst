@@ -897,6 +897,12 @@ is, the first core edge that sees ``result_taken_toggle`` equal to
 has taken the result. ``mu`` and ``beta_shift`` are sampled when the unit
 starts a request.
 
+Assertions in the phase and report units check both toggle handshakes: a
+toggle changes only after its previous change was taken, and the command or
+result it carries is stable while it waits. Since a take is seen one core
+edge after the half-rate edge that makes it, every toggle then changes at most
+once in two core cycles.
+
 CORDIC
 ~~~~~~
 
