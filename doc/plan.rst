@@ -968,9 +968,11 @@ with ``A[i] = round(2^20 * atan(2^-i) / (2*pi))``:
 
 Only the angle is used, so the CORDIC gain (about 1.647) needs no
 correction. It bounds x below 2^18 * sqrt(2) * 1.647 < 2^20, and x and y are
-held as 21-bit signed values. The three guard bits and the 2^-20 accumulator
-keep the angle within 1.5 units of 2^-16 cycle of the exact atan2 for taps
-with a component of magnitude 1,024 or more. A zero tap takes the first branch
+held as 21-bit signed values. With the three guard bits and the 2^-20
+accumulator, the angle differs from the exact atan2 by at most 5.5 units of
+2^-16 cycle when the larger component of the tap is 1,024 or more in
+magnitude, 1.6 units from 4,096 and 1.1 units from 16,384 (400,000 random taps
+in the model). A zero tap takes the first branch
 at every iteration and gives rnd(sum of A, 4) = 18,183. It never comes with a
 first path, since its power is zero and the interpolation denominator is
 then zero.
