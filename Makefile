@@ -67,7 +67,7 @@ test-tech:
 	python3 tests/test_make_tech7.py
 
 # SYNTHESIS
-INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE) $(PLATFORM_FILES)
+INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl $(SDC_FILE) $(PLATFORM_FILES)
 
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sum

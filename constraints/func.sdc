@@ -1,4 +1,4 @@
-# Functional mode. Times in ps, capacitances in fF.
+# Times in ps and capacitances in fF, the units of the kit's Liberty.
 
 # CORE CLOCK
 create_clock -name core_clk -period 740 [get_ports core_clk]
@@ -7,7 +7,8 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # HALF-RATE CLOCK
 # The divider gate passes every second high phase of core_clk, so half_clk rises on
-# the first and fifth edges of core_clk and falls on the second.
+# the first and fifth edges of core_clk and falls on the second. Edges count from 1
+# with the rising ones odd, as in "SDC, chapter 6: generated clocks".
 create_generated_clock -name half_clk -source [get_ports core_clk] -edges {1 2 5} \
     [get_pins u_clocks.u_half_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 44.4 [get_clocks half_clk]
@@ -16,6 +17,8 @@ set_clock_uncertainty -hold 8 [get_clocks half_clk]
 # REPORT CLOCK
 # rpt_clk leaves the block from its own gate, enabled with the divider's enable, and
 # is forwarded with the report data, so it is a generated clock on the output port.
+# The gate divides, so the clock takes -edges rather than -combinational, as in
+# "Generated clocks: create_generated_clock for divided and multiplied clocks".
 create_generated_clock -name rpt_clk -source [get_ports core_clk] -edges {1 2 5} \
     [get_ports rpt_clk]
 set_clock_uncertainty -setup 44.4 [get_clocks rpt_clk]

@@ -1,4 +1,4 @@
-# Scan shift mode. Times in ps, capacitances in fF.
+# Times in ps and capacitances in fF, the units of the kit's Liberty.
 
 # SCAN CLOCK
 # The tester drives one clock into both clock ports.

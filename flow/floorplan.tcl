@@ -25,8 +25,10 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set margin [expr {$core_margin_rows * $row_height}]
 
-# The die keeps the aspect ratio and the core sits inside it by the margin.
-set die_height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
+# The die keeps the aspect ratio and the core sits inside it by the margin, so
+# (aspect * height - 2 margin) (height - 2 margin) is the core's area.
+set sum [expr {2.0 * $margin * ($aspect_ratio + 1.0)}]
+set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect_ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect_ratio)}]
 set core_rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {int(ceil($aspect_ratio * ($core_height + 2.0 * $margin) / $site_width - 2.0 * $margin / $site_width))}]
@@ -62,8 +64,9 @@ proc macros_of {master} {
 }
 
 # A row of upright banks with their pins (left edge) facing a channel. In a
-# shared row two banks face one channel, the left one mirrored.
-proc place_bank_row {names left bottom channel shared} {
+# shared row two banks face one channel, the left one mirrored. Each bank, or
+# each pair, is followed by a gap that cells may use.
+proc place_bank_row {names left bottom channel shared gap} {
     set x $left
     set index 0
     foreach name $names {
@@ -77,7 +80,7 @@ proc place_bank_row {names left bottom channel shared} {
                 set x [expr {$x + $channel}]
             }
             place_macro -macro_name $name -location [list $x $bottom] -orientation R0
-            set x [expr {$x + $width}]
+            set x [expr {$x + $width + $gap}]
         }
         incr index
     }
@@ -92,35 +95,36 @@ proc row_width {names channel shared} {
     return [expr {$width + $channels * $channel}]
 }
 
-# Working store along the north edge, feeding the IFFT band below it
+# Working store along the north edge, feeding the IFFT band below it. The banks
+# spread over the whole edge, since a row packed in the middle left a corner
+# pocket whose logic overflowed global routing.
 set store_banks [macros_of fakeram_256x128]
 set store_height [expr {double([[[$block findInst [lindex $store_banks 0]] getMaster] getHeight]) / $dbu}]
+set store_bottom [expr {$core_top - $store_height}]
 set store_width [row_width $store_banks $store_channel 0]
-place_bank_row $store_banks [expr {($core_left + $core_right - $store_width) / 2.0}] \
-    [expr {$core_top - $store_height}] $store_channel 0
+set store_gap [expr {($core_right - $core_left - $store_width) / [llength $store_banks]}]
+place_bank_row $store_banks $core_left $store_bottom $store_channel 0 $store_gap
 
 # Profile banks along the south-east
 set profile_banks [macros_of fakeram_256x64]
 set profile_width [row_width $profile_banks $profile_channel 1]
-place_bank_row $profile_banks [expr {$core_right - $profile_width}] $core_bottom $profile_channel 1
+place_bank_row $profile_banks [expr {$core_right - $profile_width}] $core_bottom $profile_channel 1 0.0
 
-# Ingress FIFO at mid-height on the west edge, pins facing the ingress unit
+# Ingress FIFO at mid-height on the west edge, pins facing the ingress unit, and
+# below the first store channel
 set fifo [lindex [macros_of fakeregfile_64x64] 0]
 set fifo_height [expr {double([[[$block findInst $fifo] getMaster] getHeight]) / $dbu}]
-place_macro -macro_name $fifo -location [list $core_left [expr {($core_bottom + $core_top - $fifo_height) / 2.0}]] \
-    -orientation MY
+set fifo_bottom [expr {min(($core_bottom + $core_top - $fifo_height) / 2.0, $store_bottom - $fifo_height - 2.0 * $macro_halo)}]
+place_macro -macro_name $fifo -location [list $core_left $fifo_bottom] -orientation MY
 
 # CHANNELS
 # Soft blockages keep the placer's cells out of the channels in front of the
 # bank pins, and leave room for repair buffers there.
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
+foreach name [concat $store_banks $profile_banks] {
+    set inst [$block findInst $name]
     set box [$inst getBBox]
-    set pins_left [expr {[$inst getOrient] eq "R0"}]
-    set channel [expr {int((([$master getName] eq "fakeram_256x64") ? $profile_channel : $store_channel) * $dbu)}]
-    if {[$master getName] eq "fakeregfile_64x64"} continue
-    if {$pins_left} {
+    set channel [expr {int(([lsearch -exact $store_banks $name] >= 0 ? $store_channel : $profile_channel) * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
         set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
     } else {
         set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]

@@ -27,15 +27,19 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    sizes, routing = {}, []
+    sizes, pins, routing = {}, {}, []
     for number, path in enumerate(paths):
         with open(path) as handle:
             text = handle.read()
         for name, width, height in re.findall(r"^(?:MACRO|SITE)\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
             sizes[name] = (float(width), float(height))
+        for name, body in re.findall(r"^MACRO\s+(fake\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            rect = re.search(r"^\s*PIN\s+\S+.*?LAYER\s+M4\s*;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", body, re.M | re.S)
+            if rect:
+                pins[name] = (float(rect.group(2)) + float(rect.group(4))) / 2
         if number == 0:
             routing = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING", text, re.M)
-    return sizes, routing
+    return sizes, pins, routing
 
 
 def read_netlist(path):
@@ -49,7 +53,7 @@ def read_netlist(path):
 
 
 def read_def(path):
-    design = {"components": [], "pins": {}, "blockages": [], "rows": [], "layers": set()}
+    design = {"components": [], "pins": {}, "blockages": [], "rows": [], "layers": set(), "tracks": {}}
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -57,6 +61,9 @@ def read_def(path):
     design["die"] = die
     for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY \d+ STEP (\S+) \S+", text, re.M):
         design["rows"].append((site, float(x) / units, float(y) / units, (float(x) + int(count) * float(step)) / units))
+
+    for axis, start, step, layer in re.findall(r"^TRACKS ([XY]) (\S+) DO \d+ STEP (\S+) LAYER (\S+)", text, re.M):
+        design["tracks"][axis, layer] = (float(start) / units, float(step) / units)
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", section, re.M):
@@ -100,7 +107,7 @@ def check(args):
         results.append((name, passed, detail))
 
     settings = read_settings(args.settings)
-    sizes, routing = read_lefs(args.lefs)
+    sizes, pin_offsets, routing = read_lefs(args.lefs)
     synthesized = read_netlist(args.netlist)
     design = read_def(args.def_file)
     for key in ("aspect_ratio", "start_utilization", "store_channel", "profile_channel", "macro_halo",
@@ -154,6 +161,14 @@ def check(args):
             judge(f"orientation {name}", False, f"{orient} turns the macro on its side")
             continue
         side = PIN_SIDE[orient]
+        if ("Y", "M4") in design["tracks"] and master in pin_offsets:
+            start, step = design["tracks"]["Y", "M4"]
+            offset = pin_offsets[master] if orient in ("N", "FN") else sizes[master][1] - pin_offsets[master]
+            phase = (y + offset - start) / step
+            judge(f"on track {name}", abs(phase - round(phase)) < 1e-3,
+                  f"pins {'on' if abs(phase - round(phase)) < 1e-3 else 'off'} the M4 tracks, origin at ({x:.3f}, {y:.3f})")
+        else:
+            judge(f"on track {name}", False, "the DEF has no M4 tracks or the LEF no M4 pin")
         if master == "fakeregfile_64x64":
             middle = (core[1] + core[3]) / 2
             judge(f"place {name}", abs(box[0] - core[0]) < 1.0 and box[1] < middle < box[3] and side == "east",
