@@ -518,7 +518,10 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time, with the clocks
-running. Each is held low for at least 8 cycles of its own clock.
+running. Each is held low for at least 8 cycles of its own clock. At power-up
+both are low together for at least 8 ``fe_clk`` cycles with both clocks
+running, and ``ing_valid`` stays low until both have risen, since
+``ing_ready`` is not defined before the reset has acted.
 
 .. list-table::
    :header-rows: 1
@@ -545,8 +548,17 @@ Entry and release
   FIFO pointers are released. The last beat accepted before a reset is the
   last one that moved while ``ing_ready`` was high; beats still in the FIFO
   when a reset enters are discarded.
-* ``rpt_valid`` is low while the core domain is in reset. ``rpt_clk`` keeps
-  running at half rate through a core reset.
+* Either reset port is seen through two-stage synchronizers, so beats can
+  still move at the first four ``fe_clk`` edges after it falls. From the fifth
+  edge on ``ing_ready`` is low. It rises again at most 20 ``fe_clk`` cycles
+  after the last edge of either reset port.
+* The core and half-rate logic enter reset at most 35 ``core_clk`` cycles
+  after ``core_rst_n`` falls. ``rpt_valid`` is low from then until the core
+  reset ends, and a report packet that is being sent at that time ends
+  without ``rpt_last``.
+* ``rpt_clk`` keeps running at half rate through a core reset. Its period is
+  never shorter than two ``core_clk`` cycles. The one period that ends within
+  six ``core_clk`` cycles after ``core_rst_n`` rises can last three.
 * After either reset the parser discards beats up to and including the first
   beat with ``ing_last``. The sender begins after every reset with a one-beat
   NULL packet, so the first real packet is never lost.

@@ -211,6 +211,333 @@ Every transfer between the two domains is therefore a level: a toggle
 handshake, a register that is held, or a multiplexer read whose select is
 held. None carries a pulse.
 
+Clocks, resets and modes
+------------------------
+
+The block has two clock ports and two reset ports, all on the south edge.
+``u_clocks`` derives the half-rate clock, gates the unit clocks and sequences
+both resets. ``u_fifo`` carries ingress beats from ``fe_clk`` to
+``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``core_clk``
+     - port
+     - 740 ps
+     - FIFO read side, reset sequencing, and every core unit through its gate
+   * - ``half_clk``
+     - ``u_clocks.u_half_gate.u_icg`` GCLK
+     - 1.48 ns
+     - ``u_config``
+   * - ``rpt_clk``
+     - ``u_clocks.u_rpt_gate.u_icg`` GCLK, to the port
+     - 1.48 ns
+     - none inside the block, forwarded with the report link
+   * - ``fe_clk``
+     - port
+     - 4.069 ns
+     - ingress port registers, FIFO write side, reset sequencing
+
+Half-rate divider
+~~~~~~~~~~~~~~~~~
+
+The divider's state is one register, ``divider_phase``, which toggles on every
+core edge. It drives the enable of both ``u_half_gate`` and ``u_rpt_gate``, so
+``half_clk`` and ``rpt_clk`` are the same waveform. A gate passes the core
+pulse that follows a cycle with the enable high, so the divided clocks rise on
+every second core edge and stay high for one core high phase. The constraints
+describe them as clocks generated from ``core_clk`` with edges 1, 2 and 5,
+``half_clk`` at the GCLK pin of ``u_half_gate`` and ``rpt_clk`` at its port.
+
+The divider gates are never forced open. A forced-open gate would run
+``half_clk`` and ``rpt_clk`` at 740 ps while the report registers of the DSP
+subsystem keep their 1.48 ns timing. The phase runs on through a core reset,
+so the half-rate logic sees ``half_rst`` on its own clock. It is cleared for
+one cycle when the synchronized ``core_rst_n`` rises. That gives the phase a
+known value from any start state (a four-state simulation from unknown values
+has no other way to resolve it), fixes the half-rate phase to the end of the
+reset, and can only stretch one period to three core cycles. An assertion in
+``u_clocks`` checks that the enable is never high in two cycles in a row.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+Every gate is a ``clock_gate`` around the kit's ICG cell (``u_icg``). Its test
+enable is ``scan_en``, so all gates are open in shift mode. A gate's latch is
+open while ``core_clk`` is low, so a change of the enable takes effect at the
+next rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - output
+     - enable
+   * - ``u_half_gate``
+     - ``half_clk``
+     - ``divider_phase``
+   * - ``u_rpt_gate``
+     - ``rpt_clk``
+     - ``divider_phase``
+   * - ``u_gate_ingress``
+     - ``ingress_clk``
+     - ``ingress_clk_req | core_rst | fe_rst_core``
+   * - ``u_gate_store``
+     - ``store_clk``
+     - ``store_clk_req | core_rst``
+   * - ``u_gate_ifft``
+     - ``ifft_clk``
+     - ``ifft_clk_req | core_rst``
+   * - ``u_gate_profile``
+     - ``profile_clk``
+     - ``profile_clk_req | core_rst``
+   * - ``u_gate_phase``
+     - ``phase_clk``
+     - ``phase_clk_req | core_rst``
+
+The unit gates are forced open in core reset, because a gated register would
+otherwise never see the reset. The ingress gate is also open while
+``fe_rst_core`` is high, since a parser waiting in mid-packet with no beat in
+the FIFO has its request low and must still be reset.
+
+Reset signals
+~~~~~~~~~~~~~
+
+Both reset ports are synchronized in each domain that needs them. Every
+register resets synchronously, since no scan flip-flop of the kit has an
+asynchronous reset. The sequencing registers themselves have no reset. Each
+of them takes a known value while the reset ports are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - clock
+     - asserted for
+     - resets
+   * - ``ing_hold``
+     - fe_clk
+     - either port, from the synchronized request to the end of the sequence
+     - nothing (it holds ``ing_ready`` low)
+   * - ``fe_rst``
+     - fe_clk
+     - either port
+     - FIFO write side and its copy of the read pointer
+   * - ``core_rst``
+     - core_clk
+     - ``core_rst_n``
+     - every core unit, FIFO read side and its copy of the write pointer
+   * - ``fe_rst_core``
+     - core_clk
+     - ``fe_rst_n`` alone
+     - parser (the occasion in flight is aborted), FIFO read side
+   * - ``half_rst``
+     - core_clk, launched on the divider's enable
+     - ``core_rst_n``, until ``HALF_RESET_EDGES`` (3) half-rate edges after
+       the core side leaves reset
+     - ``u_config``
+
+``fe_rst_core`` and ``core_rst`` are never both high. A core reset that comes
+while ``fe_rst_core`` is high takes over from it, and a front-end reset that
+comes during a core reset only lengthens the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - input
+   * - ``u_core_port_sync``
+     - core_clk
+     - ``core_rst_n``
+   * - ``u_core_port_fe_sync``
+     - fe_clk
+     - ``core_rst_n``
+   * - ``u_fe_port_sync``
+     - fe_clk
+     - ``fe_rst_n``
+   * - ``u_pending_sync``
+     - fe_clk
+     - ``core_pending``, a core reset asked for and not yet entered
+   * - ``u_closed_sync``
+     - core_clk
+     - ``port_closed``, the port is closed and the core side may enter reset
+   * - ``u_read_reset_sync``
+     - fe_clk
+     - ``read_reset``, the core side is in reset
+   * - ``u_fifo.u_wr_gray_sync``
+     - core_clk
+     - write pointer, Gray code
+   * - ``u_fifo.u_rd_gray_sync``
+     - fe_clk
+     - read pointer, Gray code
+
+Every synchronizer has two stages, and its first stage is ``stage1_q``. The
+two pointer synchronizers are cleared with their side of the FIFO.
+
+Reset entry
+~~~~~~~~~~~
+
+The port must be closed before any logic behind it enters reset, and the read
+side of the FIFO must be in reset before the write pointer is cleared, because
+a pointer that jumps to zero is not a Gray step and a running read side would
+take it for new data. Entry therefore runs as a handshake, the same for both
+ports. Counts are for edges with no extra cycle for a metastable first stage.
+
+1. The port goes low. ``u_fe_port_sync`` or ``u_core_port_fe_sync`` shows it
+   after the second ``fe_clk`` edge, and ``ing_hold`` rises with it.
+2. At the third edge ``ing_ready`` falls and ``sequence_busy`` rises. A beat
+   can still move at this edge.
+3. At the fourth edge ``port_closed`` rises. ``ing_ready`` is low at this
+   edge, so no beat moves from here on.
+4. Two core edges later ``u_closed_sync`` shows it, and at the next core edge
+   ``core_rst`` rises for a core reset, or ``fe_rst_core`` for a front-end
+   reset alone. ``read_reset`` follows one core edge later.
+5. Two ``fe_clk`` edges later ``u_read_reset_sync`` shows it, and at the next
+   edge ``fe_rst`` rises. The write pointer is cleared at the edge after.
+
+A core reset is also caught in the core domain by ``u_core_port_sync``, which
+sets ``core_pending``. It stays set until ``core_rst`` has risen and crosses
+to the front end, so a core pulse of a few cycles, shorter than two
+``fe_clk`` periods, still runs the whole sequence. ``core_pending`` also tells
+the core side to raise ``core_rst`` rather than ``fe_rst_core``.
+
+Reset release
+~~~~~~~~~~~~~
+
+1. The front end sees no request once both ports are high and
+   ``core_pending`` has cleared.
+2. At the next ``fe_clk`` edge ``fe_rst`` and ``port_closed`` fall together.
+   This waits until the core side has acknowledged (step 5 of entry), so both
+   pointers are zero and each side's copy of the other is cleared.
+3. ``u_closed_sync`` shows it after two core edges, and ``core_rst`` or
+   ``fe_rst_core`` falls at the next. ``half_rst`` falls three half-rate edges
+   later.
+4. ``read_reset`` falls once all three are low. ``u_read_reset_sync`` shows it
+   after two ``fe_clk`` edges, ``sequence_busy`` falls at the next, and
+   ``ing_ready`` rises at the edge after.
+
+``ing_ready`` therefore rises only when both domains are out of reset and
+both pointers run again.
+
+A request that comes during the release starts a new entry. No beat has moved
+since the port closed, so both pointers are still zero and a repeated clear is
+harmless.
+
+Sequence times
+~~~~~~~~~~~~~~
+
+A unit bench of ``u_clocks`` and ``u_fifo``, run during design and not kept
+in the repository, drives random traffic on both sides and puts each reset
+alone and both together into mid-traffic, 30 resets a run. It ran at the nominal clocks and at six other ``fe_clk``
+periods from 251 ps to 3 ns. The figures below are from the 20 runs at the
+nominal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - bound, with one extra edge at each synchronizer
+   * - last edge at which a beat can move, after either port falls
+     - 3rd ``fe_clk`` edge
+     - 4th
+   * - ``core_rst`` high after ``core_rst_n`` falls
+     - 19.1 ns
+     - 23.3 ns
+   * - first half-rate edge with ``half_rst``, after ``core_rst_n`` falls
+     - 21.0 ns
+     - 25.5 ns (35 core cycles)
+   * - ``ing_ready`` high after the last port edge
+     - 28.5 to 50.5 ns
+     - 20 ``fe_clk`` cycles (81 ns)
+   * - shortest ``core_rst``
+     - 22 core cycles
+     -
+   * - half-rate edges with ``half_rst``, fewest
+     - 12
+     - 3 after the core side leaves reset
+
+Power-up
+~~~~~~~~
+
+The sequencing registers start unknown. With both ports low together for at
+least 8 ``fe_clk`` cycles and both clocks running, every one of them is known
+before either port rises. The divider's phase is known from the clear that
+follows the rise of ``core_rst_n``. A four-state simulation of ``u_clocks`` and
+``u_fifo`` resolved every control signal with ``core_rst_n`` low for 24 core
+cycles at power-up and left them unknown with 16, against the 44 core cycles
+that 8 ``fe_clk`` cycles give. Until the synchronizers have filled,
+``ing_ready`` is unknown, so the sender keeps ``ing_valid`` low until both ports
+have risen once.
+
+Ingress crossing
+~~~~~~~~~~~~~~~~
+
+``u_fifo`` holds 64 beats in ``fifo_ram_64x64`` (the fakeregfile_64x64
+macro, instance ``u_ram.u_macro``) and ``ing_last`` in a column of 64 flops
+that is written and read with the macro's own addresses. Pointers are seven
+bits wide, binary in their own domain and Gray-coded into the other.
+
+* Write side. ``ing_valid``, ``ing_data`` and ``ing_last`` are registered at
+  the port, and a beat that moved at an edge is written to the macro and the
+  flop column at the next edge. ``ing_ready`` is a register. It is set when
+  ``ing_hold`` is low and at least two entries are free after the write in
+  progress, as seen through the synchronized read pointer. One entry is for
+  the beat that may move at this edge, which is not counted yet, and one is
+  for the beat at the next.
+* Read side. A word is read from the macro when the FIFO is not empty and the
+  output queue can take it whatever ``fifo_ready`` does. The macro's output
+  is registered on ``rclk``, so the word arrives one cycle after the read,
+  together with its flag from the flop column. The output queue has three
+  entries, and entry 0 drives ``fifo_valid``, ``fifo_data`` and
+  ``fifo_last``. Three entries let a beat leave in every cycle with
+  ``fifo_ready`` kept off the macro pins and the pointers, because a read is
+  issued while one word is in the queue and one is on its way.
+* A beat that moved at ``fe_clk`` edge n is written at edge n+1 together with
+  the Gray pointer. It reaches ``fifo_valid`` up to four core edges later: two
+  synchronizer stages, the read and the queue.
+* Reset. ``fe_rst`` clears the write pointer, the write request and
+  ``ing_ready``. ``core_rst`` or ``fe_rst_core`` clears the read pointer, the
+  read in flight and the queue, so the beats still in the FIFO are dropped.
+* Scan. The macro's write and read enables are held off while ``scan_en`` is
+  high, so shifting patterns do not write the macro.
+* The macro's bit mask is tied high, so every write replaces the whole word.
+  Its model (``tb/macros/fakeregfile_64x64.sv``) makes the output unknown at a
+  read-clock edge without a read, since its Liberty view gives the output an
+  arc from every ``rclk`` edge. The FIFO never uses the output then.
+
+Assertions in ``u_fifo`` check that no beat moves while ``fe_rst``,
+``core_rst`` or ``fe_rst_core`` is high, that a write never overruns the
+reads, and that a word from the macro always finds a free queue entry. Those
+in ``u_clocks`` check the order of entry and that ``core_rst`` and
+``fe_rst_core`` are never both high.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - ``core_clk`` at 740 ps, ``fe_clk`` at 4.069 ns
+   * - ``shift``
+     - 1
+     - ``scan_clk`` at 100 MHz on both clock ports
+
+In shift mode every clock gate is held open by its test enable, so
+``half_clk`` and ``rpt_clk`` follow ``core_clk`` and the half-rate registers
+shift with the rest.
+
 Ingress arithmetic
 ------------------
 
