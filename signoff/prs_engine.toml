@@ -2,9 +2,22 @@ include = "signoff/prs_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/prs_engine.v"
+synth = "build/flow/synth/prs_engine.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# SEVEN-LAYER TECHNOLOGY
+[platform]
+lef = ["build/flow/platform/tech7.lef", "build/flow/platform/asap7sc7p5t_28_L_1x_220121a.lef", "build/flow/platform/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# SHIFT-MODE PORT BUDGETS
+# The tester drives and samples every data port against scan_clk in shift mode,
+# with 30% of the 10 ns shift period on each side.
+[[timing.port]]
+name = ["ing_*", "rpt_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 # MODES
 [[mode]]
