@@ -35,7 +35,7 @@ module prs_profile
   localparam int ADD_STEPS = 267;
   localparam int POWER_STEPS = 134;
   localparam int CHECK_STEPS = 3;
-  localparam int ALIGN_STEPS = 3;
+  localparam int ALIGN_STEPS = 4;
   localparam int SOLVE_STEPS = 2;
   localparam int COEFFICIENT_STEPS = 3;
 
@@ -79,6 +79,7 @@ module prs_profile
   logic [4:0] start_stream;
   logic       start_anew;
   logic [3:0] next_count;
+  logic [3:0] path_count;
 
   assign start_stream = readout_desc.stream;
   assign start_anew = stream_empty[start_stream]
@@ -148,9 +149,16 @@ module prs_profile
 
   // OCCASION
   always_ff @(posedge clk) begin
+    if (core_rst) begin
+      anew <= 1'b0;
+    end else if (state == IDLE && readout_start) begin
+      anew <= start_anew;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == IDLE && readout_start) begin
       occasion <= readout_desc;
-      anew <= start_anew;
       peak_shift <= ctrl.peak_shift;
       threshold_shift <= ctrl.threshold_shift;
     end
@@ -199,7 +207,6 @@ module prs_profile
   logic [127:0] window_data;
 
   assign store_read = window_pass && step < 9'd256 && step[2:0] == 3'd0;
-  assign store_word = occasion.window_word + 11'(step[7:3]);
   assign store_bank = store_word[2:0] ^ store_word[5:3] ^ store_word[8:6] ^ {1'b0, store_word[10:9]};
 
   always_comb begin
@@ -210,6 +217,11 @@ module prs_profile
   end
 
   always_ff @(posedge clk) begin
+    if (state == COEFFICIENT || state == ALIGN) begin
+      store_word <= occasion.window_word;
+    end else if (store_read) begin
+      store_word <= store_word + 11'd1;
+    end
     if (store_read) begin
       read_bank <= store_bank;
     end
@@ -218,6 +230,8 @@ module prs_profile
     end
   end
 
+  // The last word of the second pass arrives at step 251, and the store is
+  // free from then on.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       readout_done <= 1'b0;
@@ -260,8 +274,8 @@ module prs_profile
   // MULTIPLIER OPERANDS
   // Window passes: dI = c*vI + s*vQ, then dQ = c*vQ - s*vI, with rounding.
   // Power passes: I*I + Q*Q of one profile tap.
-  logic [8:0]  window_position;
-  logic [8:0]  power_position;
+  logic [7:0]  window_position;
+  logic [6:0]  power_position;
   logic        operand_valid;
   logic [6:0]  operand_tap;
   logic        operand_half;
@@ -276,8 +290,8 @@ module prs_profile
   logic signed [15:0] factor_b1;
   logic signed [33:0] product_sum;
 
-  assign window_position = step - 9'd4;
-  assign power_position = step - 9'd3;
+  assign window_position = step[7:0] - 8'd4;
+  assign power_position = step[6:0] - 7'd3;
   assign window_slot = window_position[2:1];
   assign sample_i = window_data[32 * window_slot +: 16];
   assign sample_q = window_data[32 * window_slot + 16 +: 16];
@@ -295,7 +309,7 @@ module prs_profile
       factor_b1 = operand_half ? sample_i : sample_q;
     end else begin
       operand_valid = power_pass && step >= 9'd3 && step < 9'd131;
-      operand_tap = power_position[6:0];
+      operand_tap = power_position;
       operand_half = 1'b0;
       factor_a0 = 17'(profile_i);
       factor_b0 = profile_i;
@@ -362,36 +376,38 @@ module prs_profile
   // ALIGNMENT
   // Both operands are aligned to the larger exponent, and both are halved once
   // more when their largest components could sum to 2^15.
-  logic [5:0] exponent_common;
-  logic [4:0] stored_shift;
-  logic [4:0] new_shift;
-  logic [5:0] stored_gap;
-  logic [5:0] new_gap;
-  logic [15:0] stored_maximum;
   logic [5:0]  stored_exponent;
+  logic [15:0] stored_maximum;
+  logic [5:0]  exponent_common;
+  logic [5:0]  stored_gap;
+  logic [5:0]  new_gap;
+  logic [4:0]  stored_shift;
+  logic [4:0]  new_shift;
   logic [16:0] headroom;
 
-  assign stored_exponent = stream_exponent[stream];
-  assign stored_maximum = stream_maximum[stream];
   assign stored_gap = exponent_common - stored_exponent;
   assign new_gap = exponent_common - occasion.exponent;
-  assign headroom = 17'(stored_maximum >> stored_shift) + 17'(new_maximum >> new_shift);
 
   always_ff @(posedge clk) begin
+    if (state == COEFFICIENT) begin
+      stored_exponent <= stream_exponent[stream];
+      stored_maximum <= stream_maximum[stream];
+    end
     if (state == ALIGN && step == 9'd0) begin
-      if (anew) begin
+      if (anew || occasion.exponent > stored_exponent) begin
         exponent_common <= occasion.exponent;
-      end else if (stored_exponent > occasion.exponent) begin
-        exponent_common <= stored_exponent;
       end else begin
-        exponent_common <= occasion.exponent;
+        exponent_common <= stored_exponent;
       end
     end
     if (state == ALIGN && step == 9'd1) begin
       stored_shift <= (stored_gap > 6'd16) ? 5'd16 : stored_gap[4:0];
       new_shift <= (new_gap > 6'd16) ? 5'd16 : new_gap[4:0];
     end
-    if (state == ALIGN && step == 9'd2 && !anew && headroom >= 17'd32768) begin
+    if (state == ALIGN && step == 9'd2) begin
+      headroom <= 17'(stored_maximum >> stored_shift) + 17'(new_maximum >> new_shift);
+    end
+    if (state == ALIGN && step == 9'd3 && !anew && headroom >= 17'd32768) begin
       stored_shift <= (stored_shift == 5'd16) ? 5'd16 : stored_shift + 5'd1;
       new_shift <= (new_shift == 5'd16) ? 5'd16 : new_shift + 5'd1;
       exponent_common <= (exponent_common == 6'd63) ? 6'd63 : exponent_common + 6'd1;
@@ -399,8 +415,9 @@ module prs_profile
   end
 
   // ACCUMULATION
-  // Profile word k (taps 2k and 2k + 1) is read two steps before its first
-  // derotated component and written after its last sum.
+  // Profile word k (taps 2k and 2k + 1) is requested while tap 2k is in the
+  // operand stage, so that it arrives with the first derotated component of
+  // the word. It is written back after its fourth sum.
   logic        profile_read;
   logic        profile_write;
   logic [1:0]  accumulate_slot;
@@ -412,13 +429,13 @@ module prs_profile
   logic [15:0] accumulated_magnitude;
   logic        accumulated_valid;
   logic [1:0]  accumulated_slot;
-  logic [6:0]  accumulated_tap;
+  logic [5:0]  accumulated_pair;
   logic [47:0] assembled;
   logic [15:0] written_maximum;
 
   assign accumulate_slot = {tag_tap[3][0], tag_half[3]};
-  assign stored_component = anew ? 16'sd0 : profile_data[16 * accumulate_slot +: 16];
-  assign stored_aligned = stored_component >>> stored_shift;
+  assign stored_component = profile_data[16 * accumulate_slot +: 16];
+  assign stored_aligned = anew ? 16'sd0 : stored_component >>> stored_shift;
   assign new_aligned = derotated >>> new_shift;
   assign accumulate_sum = 17'(stored_aligned) + 17'(new_aligned);
 
@@ -429,7 +446,7 @@ module prs_profile
       accumulated_valid <= state == ADD && tag_valid[3];
     end
     accumulated_slot <= accumulate_slot;
-    accumulated_tap <= tag_tap[3];
+    accumulated_pair <= tag_tap[3][6:1];
     if (accumulate_sum > 17'sd32767) begin
       accumulated <= 16'sd32767;
     end else if (accumulate_sum < -17'sd32768) begin
@@ -442,8 +459,8 @@ module prs_profile
   assign accumulated_magnitude = accumulated[15] ? 16'(-accumulated) : accumulated;
 
   always_ff @(posedge clk) begin
-    if (accumulated_valid) begin
-      assembled[16 * accumulated_slot[1:0] +: 16] <= accumulated;
+    if (accumulated_valid && accumulated_slot != 2'd3) begin
+      assembled[16 * accumulated_slot +: 16] <= accumulated;
     end
     if (state == ALIGN) begin
       written_maximum <= 16'd0;
@@ -453,7 +470,9 @@ module prs_profile
   end
 
   // PROFILE BANK REQUESTS
-  logic [6:0] fetch_tap;
+  // In the power passes word k is read at step 2k, and its taps enter the
+  // multipliers at steps 2k + 3 and 2k + 4.
+  logic [5:0] fetch_pair;
   logic       fetch_read;
 
   assign profile_read = (state == ADD && !anew && tag_valid[0] && tag_tap[0][0] == 1'b0 && !tag_half[0])
@@ -463,11 +482,11 @@ module prs_profile
 
   always_comb begin
     if (fetch_read) begin
-      fetch_tap = path_tap;
+      fetch_pair = path_tap[6:1];
     end else if (state == ADD) begin
-      fetch_tap = tag_tap[0];
+      fetch_pair = tag_tap[0][6:1];
     end else begin
-      fetch_tap = step[6:0];
+      fetch_pair = step[6:1];
     end
   end
 
@@ -484,10 +503,10 @@ module prs_profile
       bank_read_late <= bank_read;
     end
     if (profile_write) begin
-      bank_addr <= {stream[1:0], accumulated_tap[6:1]};
+      bank_addr <= {stream[1:0], accumulated_pair};
       bank_wdata <= {accumulated, assembled};
     end else begin
-      bank_addr <= {stream[1:0], fetch_tap[6:1]};
+      bank_addr <= {stream[1:0], fetch_pair};
     end
   end
 
@@ -506,6 +525,7 @@ module prs_profile
     if (state == ADD && last_step) begin
       stream_exponent[stream] <= exponent_common;
       stream_maximum[stream] <= written_maximum;
+      path_count <= next_count;
     end
   end
 
@@ -514,7 +534,6 @@ module prs_profile
   logic [31:0] power_before;
   logic [31:0] power_at;
   logic [31:0] power_after;
-
 
   profile_search u_search (
     .clk             (clk),
@@ -571,22 +590,36 @@ module prs_profile
     end
   end
 
+  logic        path_none;
+  logic [20:0] path_delay;
+  logic [15:0] path_peak;
+  logic [15:0] path_tap_i;
+  logic [15:0] path_tap_q;
+
   always_ff @(posedge clk) begin
     if (finish) begin
-      path.stream <= stream;
-      path.sfn <= occasion.sfn;
-      path.slot <= occasion.slot;
-      path.exponent <= occasion.exponent;
-      path.restart <= occasion.restart;
-      path.rate_seed <= occasion.rate_seed;
-      path.no_path <= !path_found;
-      path.delay <= path_found ? {path_position, 8'd0} + 21'(fraction) : 21'd0;
-      path.peak <= peak_power[31] ? 16'hFFFF : peak_power[30:15];
-      path.tap_i <= path_found ? path_value[15:0] : 16'd0;
-      path.tap_q <= path_found ? path_value[31:16] : 16'd0;
-      path.removed <= removed;
-      path.occasion_count <= stream_count[stream];
+      path_none <= !path_found;
+      path_delay <= path_found ? {path_position, 8'd0} + 21'(fraction) : 21'd0;
+      path_peak <= peak_power[31] ? 16'hFFFF : peak_power[30:15];
+      path_tap_i <= path_found ? path_value[15:0] : 16'd0;
+      path_tap_q <= path_found ? path_value[31:16] : 16'd0;
     end
   end
+
+  // The descriptor fields and the removed phase hold still until
+  // the next read-out, which only starts after the record has been taken.
+  assign path.stream = stream;
+  assign path.sfn = occasion.sfn;
+  assign path.slot = occasion.slot;
+  assign path.exponent = occasion.exponent;
+  assign path.restart = occasion.restart;
+  assign path.rate_seed = occasion.rate_seed;
+  assign path.no_path = path_none;
+  assign path.delay = path_delay;
+  assign path.peak = path_peak;
+  assign path.tap_i = path_tap_i;
+  assign path.tap_q = path_tap_q;
+  assign path.removed = removed;
+  assign path.occasion_count = path_count;
 
 endmodule
