@@ -893,26 +893,175 @@ sample n of the transform output equals
 ``2^-exponent * sum_k X[k] * exp(+j*2*pi*k*n/8192)`` up to rounding, where X[k]
 is the combined, descrambled spectrum before the ingress shift.
 
+The lanes keep the low 16 bits of each result. The model instead stops with an
+error when a pass leaves 16 bits, and compares its output with a floating-point
+transform scaled by 2^-exponent. For the full-scale vectors of the model test
+(constant, alternating and random components at full scale, and full-scale bins
+at 45 degrees turned to three delays) no pass leaves 16 bits, the largest error
+is 31.8 LSB and the rms error at most 2.6 LSB, against limits of 48 and 4 LSB.
+Under the one-bit rule that R1 rejected, five of the seven vectors leave 16
+bits in one of passes 0 to 10, and the test checks that the model reports this
+for the bins at 45 degrees with delay 1,024.
+
 Bank schedule
 ~~~~~~~~~~~~~
 
-Each cycle the lanes read 2*LANES points and write as many. A read-to-write
-latency of L cycles (at most 9) is the same for every pass. The order in which
-word pairs are visited in a pass is chosen so that the banks read in cycle t and
-the banks written by the results of cycle t - L are disjoint; the model walks
-every cycle of every pass for every LANES value that the RTL supports and fails
-on any shared bank. The visiting order and the lane-to-word assignment are
-specified in the section *IFFT schedule* below.
+Each cycle the lanes take LANES butterflies, and every pass reads and writes
+each of the 2,048 words once. The IFFT visits the words in pairs. In pass
+s >= 2 a pair is a word and its butterfly partner, which differs from it in
+word bit s - 2. In passes 0 and 1 the butterflies stay inside a word, and a
+pair is simply two words that differ in word bit 0. The two words of a pair always sit in different banks, and the
+four butterflies of a pair are computed together.
 
-The transform takes 13 passes of 4,096/LANES cycles plus one pipeline drain per
-pass, 13,429 cycles with four lanes. The IFFT counts the core cycles from its
-start to its done, and the count is readable as ``TRANSFORM_CYCLES``.
+* Pair u (0 to 1,023) is read in cycle floor(4u / LANES) of its pass, both
+  words in the same cycle, and both words are written exactly L = 9 cycles
+  after their read.
+* Butterfly k (0 to 3) of pair u is number n = 4u + k of the pass. Lane
+  n mod LANES computes it in lane cycle floor(n / LANES), which is the pair's
+  read cycle or the cycle after it.
+* A pass ends with its last write. The next pass reads its first pair in the
+  following cycle, because its block shift depends on every value the pass
+  wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - pairs read in four cycles
+     - cycles a pass
+     - cycles a transform
+   * - 2
+     - 1, 0, 1, 0
+     - 2,056
+     - 26,728
+   * - 3
+     - 1, 1, 1, 0
+     - 1,374
+     - 17,862
+   * - 4
+     - 1, 1, 1, 1
+     - 1,033
+     - 13,429
+   * - 5
+     - 2, 1, 1, 1
+     - 828
+     - 10,764
+
+A pass takes floor(4,092 / LANES) + 10 cycles. Every value meets the
+throughput goal of 54,000/LANES cycles. The banks of a pair are b and
+b xor 2^h, where h = (s - 2) mod 3 for s >= 2 and h = 0 otherwise, so a pair is
+identified by its class, the two bank bits other than bit h. Reads and writes
+meet on a bank only if two pairs of one class are read, or read and written, in
+one cycle. The class of pair u is ``{u[1] xor u[2], u[0]}``, and with L = 9
+this never happens for any LANES from 2 to 5 (L = 8 fails at four lanes, where
+pairs 8 apart share their class). With two lanes every read falls on an even
+cycle of the pass and every write on an odd one.
+
+``model/bank_schedule.py`` lists every request of a transform with this order
+and latency and fails on a bank used twice in one cycle, on a word not read
+and written exactly once in a pass, on a butterfly outside its pair's two lane
+cycles and on a pass that reads before the previous one has written its last
+word. It runs for LANES 2 to 5, and ``--mapping plain`` (bank = w[2:0]) must make
+it fail. The IFFT counts the core cycles from ``ifft_start`` to ``ifft_done``
+and shows the count as ``TRANSFORM_CYCLES``.
 
 IFFT schedule
 ~~~~~~~~~~~~~
 
-Written with the IFFT unit; see the section of the same name in this document's
-later revision.
+For pass s let d = max(s - 2, 0) be the partner bit of the word address and
+h = d mod 3 the bank bit in which the two words of a pair differ. Pair u
+(10 bits) consists of words x and y:
+
+* Bank of x: bit h is 0, and the other two bank bits, lower one first, are
+  ``u[0]`` and ``u[1] xor u[2]``.
+* Row of x: ``u[9:2]``.
+* Word y is word x with word bit d inverted: its bank is the bank of x xor
+  2^h, and its row is the row of x xor 2^(d - 3) for d >= 3 and the same row
+  otherwise.
+* The word address follows from bank and row (*Word, bank and row*):
+  ``w = {row, bank xor row[2:0] xor row[5:3] xor {1'b0, row[7:6]}}``.
+
+The lanes see the pair as words a and b. In passes 0 and 1, a = x and b = y.
+From pass 2 on, a is whichever of x and y has word bit d clear, so that a holds
+the points p and b the points p + 2^s. Butterfly k takes these points (slot j of
+a word is point j):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - k = 0
+     - k = 1
+     - k = 2
+     - k = 3
+   * - 0
+     - a0, a1
+     - a2, a3
+     - b0, b1
+     - b2, b3
+   * - 1
+     - a0, a2
+     - a1, a3
+     - b0, b2
+     - b1, b3
+   * - 2 to 12
+     - a0, b0
+     - a1, b1
+     - a2, b2
+     - a3, b3
+
+Its angle is ``e = ({w_x, k} << (12 - s)) mod 4096``, where w_x is the word
+address of x. This equals the angle of *IFFT arithmetic*, because the bits of
+w_x that differ from the point p are shifted out.
+
+Cycle 0 is the cycle in which ``ifft_start`` is high. With P the cycles of a
+pass, the read requests of pair u of pass s are made in cycle
+s*P + floor(4u / LANES) + 1 and its write requests 9 cycles later.
+``ifft_done`` is high in cycle 13*P, together with the last write request,
+and ``TRANSFORM_CYCLES`` then reads 13*P. The shift of a pass is taken in the
+pass's cycle 2 from the flags of every write of the previous pass (for pass 0,
+from the descriptor). ``ifft_shift_sum`` holds the sum of the 13 shifts from
+``ifft_done`` until the next ``ifft_start``.
+
+Relative to the cycle t of a read request, a pair moves through the IFFT as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t
+     - read requests in the IFFT's output registers
+   * - t + 1
+     - bank input registers in the store
+   * - t + 2
+     - SRAM read
+   * - t + 3
+     - bank output registers, the read network selects the pair's two words
+   * - t + 4
+     - the pair in butterfly order, each lane selects its operands
+   * - t + 5
+     - lane operands and twiddles (the angle is registered at t + 3)
+   * - t + 6
+     - partial products
+   * - t + 7
+     - twiddle products summed and rounded, butterfly and block scaling
+   * - t + 8
+     - butterfly results held, the write network forms the bank words
+   * - t + 9
+     - write requests in the IFFT's output registers
+
+A butterfly computed in the lane cycle after its pair's read is one stage later
+up to t + 8, and its butterfly result goes straight into the write registers.
+With four lanes there are no such butterflies. With 2, 3 or 5 lanes the
+butterfly, the block scaling and the write network of these butterflies share
+one stage, which is the path to watch at placement.
+
+The IFFT keeps its sequencer, the pair pipeline, the two flags, the shift sum
+and ``TRANSFORM_CYCLES`` in reset registers. Its clock request is high from
+``ifft_start`` to ``ifft_done``, both cycles included, and it drives no
+request outside a transform. ``LANES`` outside 2 to 5 stops elaboration.
 
 Delay-profile arithmetic
 ------------------------
@@ -942,8 +1091,8 @@ the whole occasion, and decides whether the profile starts anew (see
 
 A window pass spends two cycles on a tap (one for I and one for Q) and a
 profile pass one, because the unit has a single pair of multipliers.
-``path_valid`` rises at most 820 cycles after ``ramp_ack`` (675 when the peak
-rule finds no first path), and ``readout_done`` comes 523 cycles after
+``path_valid`` rises at most 821 cycles after ``ramp_ack`` (676 when the peak
+rule finds no first path), and ``readout_done`` comes 524 cycles after
 ``ramp_ack``. Both are far inside the 13,400 cycles of a transform. ``clk_req`` is high whenever the unit is not
 idle and while ``readout_start`` is high.
 
