@@ -35,8 +35,8 @@ def pair_class(pair):
     return (((pair >> 1) ^ (pair >> 2)) & 1) << 1 | (pair & 1)
 
 
+# x has bank bit (d mod 3) clear, y is x with word bit d inverted
 def pair_words(pass_index, pair):
-    """Words (x, y) of a visited pair: x has bank bit (d mod 3) clear, y = x with word bit d flipped."""
     bit = partner_bit(pass_index)
     held = bit % 3
     low, high = [position for position in range(3) if position != held]
@@ -48,7 +48,6 @@ def pair_words(pass_index, pair):
 
 
 def ordered_words(pass_index, pair):
-    """Words (a, b) as the lanes see them: a holds the points p, b the points p + 2^s."""
     word_x, word_y = pair_words(pass_index, pair)
     if pass_index >= 2 and (word_x >> partner_bit(pass_index)) & 1:
         return word_y, word_x
@@ -71,8 +70,8 @@ def lane_cycle(butterfly, lanes):
     return butterfly // lanes
 
 
+# (cycle, bank, row, word, pass, write) with cycle 0 the ifft_start cycle
 def requests(lanes, mapping="xor"):
-    """Every bank request of a transform: (cycle, bank, row, word, pass, write), cycle 0 = ifft_start."""
     result = []
     for pass_index in range(PASSES):
         start = pass_index * pass_cycles(lanes)
@@ -86,7 +85,6 @@ def requests(lanes, mapping="xor"):
 
 
 def check(lanes, mapping="xor"):
-    """Return a list of faults of the schedule; empty when it holds."""
     faults = []
     if lanes not in SUPPORTED_LANES:
         return [f"LANES = {lanes} is outside 2 to 5"]

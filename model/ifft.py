@@ -24,7 +24,6 @@ _TABLE = octant_table()
 
 
 def twiddle(angle):
-    """(cos, sin) of angle * 2*pi/8192 for angle in 0..8191, as the twiddle ROM gives it."""
     remainder = angle % 2048
     if remainder <= 1024:
         cosine, sine = _TABLE[remainder]
@@ -57,7 +56,6 @@ def pass_shift(big13, big14):
 
 
 def butterfly_pass(real, imag, pass_index, shift):
-    """One in-place radix-2 pass over numpy arrays of I and Q; returns the new arrays."""
     span = 1 << pass_index
     upper = np.array([p for p in range(POINTS) if not p & span], dtype=np.int64)
     lower = upper + span
@@ -78,7 +76,6 @@ def butterfly_pass(real, imag, pass_index, shift):
 
 
 def transform(points, big13, big14, shift_rule=pass_shift):
-    """Bit-exact IFFT of 8192 (I, Q) points in store order; returns the output points and the 13 pass shifts."""
     real = np.array([point[0] for point in points], dtype=np.int64)
     imag = np.array([point[1] for point in points], dtype=np.int64)
     shifts = []
@@ -95,7 +92,6 @@ def bitrev13(value):
 
 
 def store_from_spectrum(spectrum):
-    """Store order of 8192 bins: point p holds bin bitrev13(p)."""
     return [spectrum[bitrev13(point)] for point in range(POINTS)]
 
 
@@ -105,7 +101,6 @@ def input_flags(points):
 
 
 def reference(points, exponent):
-    """Floating-point transform of store-order points, scaled by 2^-exponent."""
     spectrum = np.zeros(POINTS, dtype=complex)
     for point, (i, q) in enumerate(points):
         spectrum[bitrev13(point)] = complex(i, q)
@@ -113,7 +108,6 @@ def reference(points, exponent):
 
 
 def error_against_reference(points, big13, big14, shift_rule=pass_shift):
-    """Largest and rms error of the bit-exact output against the reference, in output LSB."""
     output, shifts = transform(points, big13, big14, shift_rule)
     expected = reference(points, sum(shifts))
     measured = np.array([complex(i, q) for i, q in output])
@@ -122,7 +116,6 @@ def error_against_reference(points, big13, big14, shift_rule=pass_shift):
 
 
 def pack_word(points):
-    """128-bit store word of four (I, Q) points."""
     word = 0
     for slot, (i, q) in enumerate(points):
         word |= ((i & 0xFFFF) | ((q & 0xFFFF) << 16)) << (32 * slot)
