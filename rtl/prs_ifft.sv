@@ -427,11 +427,19 @@ module prs_ifft
       end
     end
 
-    for (genvar index = 0; index < 4; index++) begin : butterflies
-      assign results[64*index +: 32] = source[index][3] ? lane_result_p[source[index][2:0]]
-                                                        : held_result_p[source[index][2:0]];
-      assign results[64*index + 32 +: 32] = source[index][3] ? lane_result_q[source[index][2:0]]
-                                                             : held_result_q[source[index][2:0]];
+    always_comb begin
+      results = '0;
+      for (int index = 0; index < 4; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (source[index][2:0] == 3'(lane)) begin
+            if (source[index][3]) begin
+              results[64*index +: 64] = {lane_result_q[lane], lane_result_p[lane]};
+            end else begin
+              results[64*index +: 64] = {held_result_q[lane], held_result_p[lane]};
+            end
+          end
+        end
+      end
     end
 
     assign {result_b[slot], result_a[slot]} = word_order(pass_kind, results);
