@@ -1058,6 +1058,39 @@ With four lanes there are no such butterflies. With 2, 3 or 5 lanes the
 butterfly, the block scaling and the write network of these butterflies share
 one stage, which is the path to watch at placement.
 
+Synthesis of the IFFT alone, at the slow corner with LVT and SLVT cells and
+its own estimate of wires and clock tree, gives these figures before any
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - registers
+     - estimated slack at 740 ps
+   * - 2
+     - 18,229
+     - 2,670
+     - +3 ps
+   * - 3
+     - 26,180
+     - 3,246
+     - -2 ps
+   * - 4
+     - 27,998
+     - 3,535
+     - +4 ps
+   * - 5
+     - 42,631
+     - 4,733
+     - -60 ps
+
+The latest path is the partial-product stage of a lane at every lane count. Five
+lanes read two pairs in some cycles, so the read network and the write network
+are doubled, and the longer wires that the estimate assumes for the larger
+block cost the 60 ps. The figures are estimates and are not a timing result.
+
 The IFFT keeps its sequencer, the pair pipeline, the two flags, the shift sum
 and ``TRANSFORM_CYCLES`` in reset registers. Its clock request is high from
 ``ifft_start`` to ``ifft_done``, both cycles included, and it drives no
