@@ -29,9 +29,9 @@ OP_LIMIT = 9
 MARKS = {"full_start": 0, "full_end": 1, "idle_start": 2, "idle_end": 3}
 
 # FLOAT REFERENCE TOLERANCES
-# Rounding in the early, unshifted passes grows through the later ones, so the
-# bound is set at 0.15% of full scale. An overflow shows as thousands of LSB.
-TRANSFORM_TOLERANCE = 48      # LSB of the 16-bit transform output, any sample
+# Rounding in an unshifted pass can double through every later pass, so the
+# bound is 0.3% of full scale. An overflow shows as thousands of LSB.
+TRANSFORM_TOLERANCE = 96      # LSB of the 16-bit transform output, any sample
 PHASE_TOLERANCE = 0.15        # cycles between the tracked and the true carrier phase
 
 
@@ -492,6 +492,15 @@ def errors(lanes):
     case.raw([(header(model.TAG_RE, len(beats), 6 << 44 | 1 << 38 | 1 << 37 | 6 << 27), 1)])
     case.read(model.ADDR_HEADER_ERRORS)
     case.wait()
+
+    # counters past bit 6: one-beat errors, then a chain of first blocks in
+    # which each one aborts the occasion before it
+    case.gaps(0)
+    case.raw([(header(4 + index % 12, 0), 1) for index in range(140)])
+    for index in range(71):
+        case.block(6, index % 2, 0, 100 + index, 1, case.block_values(cfg, 0, 1, channel), 1, 0)
+    case.raw([(header(model.TAG_RE, len(beats), 6 << 44 | 1 << 39 | 1 << 37 | 100 << 27 | 1 << 19), 0), (beats[0], 1)])
+    case.wait()
     case.read_counters()
     return case
 
@@ -507,23 +516,28 @@ def readback(lanes):
         case.read(addr)
     case.wait()
 
-    # read-only and unlisted addresses ignore writes; fields are masked
-    for addr in (0x00, 0x03, 0x04, 0x07, 0x43, 0x80, 0x81, 0x82, 0x83, 0x02, 0x20):
+    # read-only and unlisted addresses ignore writes, and no TRP register changes
+    for addr in (0x00, 0x03, 0x04, 0x07, 0x43, 0x80, 0x81, 0x82, 0x83, 0x02, 0x20, 0xBE, 0xFF):
         case.write(addr, 0xFFFFFFFF)
         case.read(addr)
     case.write(model.ADDR_CONTROL, 0xFFFFFFFF)
     case.read(model.ADDR_CONTROL)
     case.wait()
+    for addr in range(0x40, 0x80):
+        case.read(addr)
+    case.wait()
     case.write(model.ADDR_CONTROL, 0x00003331)
     case.read(model.ADDR_CONTROL)
     case.wait()
     case.write(model.ADDR_CONTROL, model.CONTROL_RESET)
-    for reg in range(3):
-        case.write(0x40 + 4 * 12 + reg, 0xFFFFFFFF)
-        case.read(0x40 + 4 * 12 + reg)
+
+    # every configuration bit of every TRP set, then cleared; fields are masked
+    for value in (0xFFFFFFFF, 0):
+        for addr in range(0x40, 0x80):
+            case.write(addr, value)
+        for addr in range(0x40, 0x80):
+            case.read(addr)
         case.wait()
-        case.write(0x40 + 4 * 12 + reg, 0)
-        case.read(0x40 + 4 * 12 + reg)
 
     channel_a = path_spectrum([(18.0, 1.0)], 45.0, 0.15)
     channel_b = path_spectrum([(44.4, 1.0)], 45.0, 0.55)
@@ -601,8 +615,25 @@ def fullscale(lanes):
     # random full-scale spectrum
     case.configure(13, layout(1302, 0, 1, 0, 52), process(1, 2000), 0)
     case.occasion(13, 1, 6, 0, random_spectrum(case.rng, full), [0])
+
+    # two windows whose largest components sum past 2^15 on the third
+    # occasion, so the profile is halved jointly and its exponent grows; the
+    # fourth is aligned to that exponent
+    case.configure(12, layout(3000, 0, 0, 0, 52), process(0, 0), 0)
+    strong = path_spectrum([(30.0, 1.0)], 26.0)
+    for sfn, scale in ((1, 1.0), (2, 1.0), (3, 0.3), (4, 0.3)):
+        case.occasion(12, 0, sfn, 0, lambda bins, a=scale: a * strong(bins), [0, 1])
+    case.wait()
+
+    # tiny powers with peak_shift 0, then a window of zeros
+    case.write(model.ADDR_CONTROL, control(peak_shift=0))
+    case.configure(15, layout(3100, 3, 5, 0, 24), process(0, 0, 1), 0)
+    case.occasion(15, 0, 7, 0, path_spectrum([(61.3, 1.0)], 4.0, 0.2), [0])
+    case.occasion(15, 1, 7, 0, path_spectrum([(20.0, 1.0)], 1.0, 0.7), [0])
+    case.occasion(15, 1, 8, 0, constant_spectrum(0), [0])
     case.wait()
     case.read_tracker(26)
+    case.read_tracker(30)
     case.read_counters()
     return case
 
