@@ -203,7 +203,8 @@ module prs_profile
   logic        store_read;
   logic [10:0] store_word;
   logic [2:0]  store_bank;
-  logic [2:0]  read_bank;
+  logic [BANKS-1:0] read_select;         // one-hot bank of the word in flight
+  logic [127:0] window_word_data;
   logic [127:0] window_data;
 
   assign store_read = window_pass && step < 9'd256 && step[2:0] == 3'd0;
@@ -216,6 +217,15 @@ module prs_profile
     end
   end
 
+  // The banks lie far apart, so each one-hot select bit only gates its own
+  // bank's data, and an OR gathers the words.
+  always_comb begin
+    window_word_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      window_word_data = window_word_data | (store_rdata[b] & {STORE_WORD{read_select[b]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == COEFFICIENT || state == ALIGN) begin
       store_word <= occasion.window_word;
@@ -223,10 +233,10 @@ module prs_profile
       store_word <= store_word + 11'd1;
     end
     if (store_read) begin
-      read_bank <= store_bank;
+      read_select <= readout_ce;
     end
     if (window_pass && step < 9'd256 && step[2:0] == 3'd3) begin
-      window_data <= store_rdata[read_bank];
+      window_data <= window_word_data;
     end
   end
 
@@ -249,14 +259,16 @@ module prs_profile
   logic [63:0] bank_wdata;
   logic        bank_read;
   logic        bank_read_late;
+  logic [BANKS-1:0] bank_select;         // one-hot bank of the stream
   logic [BANKS-1:0][63:0] bank_rdata;
+  logic [63:0] bank_output;
   logic [63:0] profile_data;
 
   generate
     for (genvar b = 0; b < BANKS; b++) begin : bank
       sram_256x64 u_sram (
         .clk   (clk),
-        .ce    (bank_ce && bank_index == 3'(b)),
+        .ce    (bank_ce && bank_select[b]),
         .we    (bank_we),
         .addr  (bank_addr),
         .wdata (bank_wdata),
@@ -266,8 +278,21 @@ module prs_profile
   endgenerate
 
   always_ff @(posedge clk) begin
+    if (state == COEFFICIENT) begin
+      bank_select <= BANKS'(1) << bank_index;
+    end
+  end
+
+  always_comb begin
+    bank_output = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_output = bank_output | (bank_rdata[b] & {64{bank_select[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (bank_read_late) begin
-      profile_data <= bank_rdata[bank_index];
+      profile_data <= bank_output;
     end
   end
 
@@ -459,8 +484,16 @@ module prs_profile
   assign accumulated_magnitude = accumulated[15] ? 16'(-accumulated) : accumulated;
 
   always_ff @(posedge clk) begin
-    if (accumulated_valid && accumulated_slot != 2'd3) begin
-      assembled[16 * accumulated_slot +: 16] <= accumulated;
+    // Each slot is written by its own compare: the synthesis reader dropped
+    // the upper slots of a variable part-select on this register.
+    if (accumulated_valid && accumulated_slot == 2'd0) begin
+      assembled[15:0] <= accumulated;
+    end
+    if (accumulated_valid && accumulated_slot == 2'd1) begin
+      assembled[31:16] <= accumulated;
+    end
+    if (accumulated_valid && accumulated_slot == 2'd2) begin
+      assembled[47:32] <= accumulated;
     end
     if (state == ALIGN) begin
       written_maximum <= 16'd0;
