@@ -157,9 +157,10 @@ module ingress_rmw
     assign sum_q[l] = 18'($signed(point[l][31:16])) + stage_q[STAGES-1][l];
     assign new_i[l] = sat16(sum_i[l]);
     assign new_q[l] = sat16(sum_q[l]);
-    always_comb begin
-      updated[l] = read_data[l];
-      updated[l][32 * stage_slot[STAGES-1][l] +: 32] = {new_q[l], new_i[l]};
+    // Each slot is chosen by its own compare: the synthesis reader mishandled
+    // a variable part-select on the left-hand side here.
+    for (genvar j = 0; j < 4; j++) begin : slot
+      assign updated[l][32 * j +: 32] = (stage_slot[STAGES-1][l] == 2'(j)) ? {new_q[l], new_i[l]} : read_data[l][32 * j +: 32];
     end
   end
 
