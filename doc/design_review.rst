@@ -105,9 +105,11 @@ Second review
        at 740 ps while the DSP subsystem's report registers, timed at
        1.48 ns, keep running.
      - high
-     - The divider gates are never forced open; the phase register is cleared
-       for one cycle at reset entry and then toggles, and the half-rate reset
-       is held over several half-rate edges.
+     - The divider gates are never forced open. The phase register toggles
+       through reset and is cleared for one cycle when the core reset is
+       released, so one half-rate period there lasts three core cycles and
+       none is shorter than two; the half-rate reset is held over three
+       half-rate edges.
      - assertion on the half-rate period in ``u_clocks``; bench run
        ``test=core_reset``
    * - S2
