@@ -380,8 +380,8 @@ def fe_reset(lanes):
     case = Case("fe_reset", 3, lanes)
     case.limit(300)
     channel = path_spectrum([(30.0, 1.0)], 50.0, 0.4)
-    case.configure(5, standard_layout(555, comb=2, l_start=1), process(0, 2040), 5000)
-    case.occasion(5, 0, 10, 4, channel, [1, 2, 3], noise=3.0)
+    case.configure(5, standard_layout(555, comb=2, k_offset=3, l_start=1), process(0, 2040), 5000)
+    case.occasion(5, 0, 10, 4, channel, [1, 2, 3, 4, 5], noise=3.0)
     case.wait()
 
     # in mid-occasion: the occasion is aborted, the rest survives
@@ -425,7 +425,7 @@ def errors(lanes):
     case.limit(300)
     case.gaps(25)
     case.write(model.ADDR_CONTROL, control(peak_shift=2))
-    small = layout(77, 3, 0, 0, 24)
+    small = layout(77, 3, 5, 0, 24)
     case.configure(6, small, process(0, 0), 0)
     channel = path_spectrum([(15.0, 1.0)], 80.0, 0.1)
     cfg = case.engine.trp_config(6)
@@ -711,6 +711,13 @@ def phase_steps(lanes):
         truths.setdefault(15, []).append(truth)
     case.wait()
     case.read_tracker(15)
+
+    # mu = 2 and 3 on the same tracker, the slot field up to 79
+    for mu, (sfn, slot) in ((2, (20, 37)), (3, (21, 79))):
+        case.write(model.ADDR_CONTROL, control(mu=mu))
+        case.occasion(7, 1, sfn, slot, channel, four_symbols(), noise=2.0)
+        case.wait()
+        case.read_tracker(15)
     case.read_counters()
 
     for stream in (14, 17, 15):
