@@ -15,7 +15,8 @@ set include_options {}
 foreach folder $::env(RTL_INCLUDES) {
     lappend include_options -include $folder
 }
-read_rtl -top $top {*}$include_options {*}$::env(RTL_FILES)
+# The top's LANES parameter sizes the IFFT; make passes it for every run.
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$include_options {*}$::env(RTL_FILES)
 
 # RULES
 # Registers keep their names and polarity, so that the sign-off RTL check and the

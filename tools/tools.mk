@@ -1,7 +1,11 @@
 # Tool commands for the Makefile. Every stage runs on THREADS threads.
-THREADS := 8
+THREADS ?= 8
 
 SYNTHESIS := gatesyn tools/synth.tcl
 LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 SIGNOFF := signoff
+
+# Equivalence of the synthesized netlist with the RTL, in the build folder
+EQUIVALENCE := tools/equivalence.sh
+export EQUIVALENCE_SECONDS := 1800
