@@ -5,7 +5,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON ?= design.json
-BUILD := build/flow
+BUILD ?= build/flow
+LANES ?= 4
 PLATFORM_DIR := $(BUILD)/platform
 STAMPS := $(BUILD)/stamps
 
@@ -21,13 +22,13 @@ endif
 NETLIST = $(BUILD)/synth/$(TOP).v
 SDC_FILE := constraints/func.sdc
 
-export FLOW_HOME THREADS
+export FLOW_HOME THREADS LANES
 export FLOW_DIR := flow
 export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place early check-floorplan test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial early equivalence check-floorplan check-flow ci test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -67,7 +68,14 @@ test-tech:
 	python3 tests/test_make_tech7.py
 
 # SYNTHESIS
-INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl $(SDC_FILE) $(PLATFORM_FILES)
+# The top's parameters are kept in a file of their own, rewritten only when they
+# change, so that a new LANES value reruns synthesis.
+$(BUILD)/parameters: FORCE
+	@mkdir -p $(@D)
+	@echo "LANES=$(LANES)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+INPUTS_synth = $(BUILD)/parameters $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl $(SDC_FILE) $(PLATFORM_FILES)
 
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sum
@@ -80,7 +88,8 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC_FILE) $(PLATFORM_FILES)
 INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
 INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
 INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl flow/ir_drop.tcl $(BUILD)/2_floorplan.odb
-INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
+INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/report.tcl flow/checks.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
+INPUTS_route_trial = $(LAYOUT_SCRIPTS) flow/route_trial.tcl flow/report.tcl $(BUILD)/4_place.odb
 
 setup: $(BUILD)/1_setup.odb
 $(BUILD)/1_setup.odb: $(STAMPS)/setup.sum
@@ -99,18 +108,43 @@ $(BUILD)/4_place.def: $(STAMPS)/place.sum
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 	LEFS="$(PLATFORM_LEFS)" $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/4_picture.log
 
-$(foreach stage,tech synth setup floorplan power_grid place,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
+route_trial: $(BUILD)/reports/5_route_trial_summary.txt
+$(BUILD)/reports/5_route_trial_summary.txt: $(STAMPS)/route_trial.sum
+	$(LAYOUT) flow/route_trial.tcl 2>&1 | tee $(BUILD)/5_route_trial.log
+
+$(foreach stage,tech synth setup floorplan power_grid place route_trial,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
 
 # CHECKS
 check-floorplan: $(BUILD)/4_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl \
 	    --lefs $(PLATFORM_LEFS)
 
+check-flow: $(BUILD)/4_place.def
+	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 4_place \
+	    --logs $(BUILD)/1_setup.log $(BUILD)/2_floorplan.log $(BUILD)/3_power_grid.log $(BUILD)/4_place.log
+
 test-floorplan: $(PLATFORM_FILES)
 	python3 tests/test_check_floorplan.py
 
+equivalence: $(NETLIST)
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) 2>&1 | tee $(BUILD)/equivalence.log
+
 early: $(BUILD)/4_place.def
-	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def
+	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/$(notdir $(BUILD))_early
+
+# CONTINUOUS INTEGRATION
+# The Python tests, the bench and mutants, the flow at full size as far as it
+# goes with its gate, the early sign-off run on the placed design, equivalence
+# of the synthesized netlist and the floorplan check. Any failure stops it.
+ci:
+	$(MAKE) tech
+	python3 -m pytest -q tests/
+	$(SIGNOFF) run signoff/prs_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	$(MAKE) place route_trial
+	$(MAKE) check-flow
+	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
+	$(MAKE) equivalence
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(BUILD)

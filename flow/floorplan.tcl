@@ -100,7 +100,10 @@ proc row_width {names channel shared} {
 # pocket whose logic overflowed global routing.
 set store_banks [macros_of fakeram_256x128]
 set store_height [expr {double([[[$block findInst [lindex $store_banks 0]] getMaster] getHeight]) / $dbu}]
-set store_bottom [expr {$core_top - $store_height}]
+# place_macro moves the banks onto the M4 tracks of their pins, which can lift
+# them past the core's top edge, so they start one M4 pitch lower.
+set m4_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
+set store_bottom [expr {$core_top - $store_height - $m4_pitch}]
 set store_width [row_width $store_banks $store_channel 0]
 set store_gap [expr {($core_right - $core_left - $store_width) / [llength $store_banks]}]
 place_bank_row $store_banks $core_left $store_bottom $store_channel 0 $store_gap

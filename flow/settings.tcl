@@ -70,8 +70,17 @@ set macro_power_mw {fakeram_256x128 3.0 fakeram_256x64 2.0 fakeregfile_64x64 1.0
 set cell_power_mw 20.0
 
 # PLACEMENT
+# The gaps beside the store banks are held to 30% during global placement,
+# about what the bank registers and write multiplexers placed there need.
 set place_density 0.70
+set gap_density 30
 set cell_padding 0
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
+set setup_margin 0
+
+# TRIAL GLOBAL ROUTE
+set route_adjustment 0.5
+set route_iterations 50
+set route_skip_fanout 200
