@@ -40,7 +40,10 @@ global_connect
 
 # TIMING REPAIR
 # Setup is repaired at the slow corner with both corners loaded. The margin
-# covers the wires that routing adds to the placement estimate.
+# covers what the trial route's wires add to the placement estimate on the
+# twiddle table reads, the paths that lost most there.
+source $::env(FLOW_DIR)/report.tcl
+report_stage 4_place_unrepaired
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_connect
 
@@ -51,7 +54,6 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/report.tcl
 report_stage 4_place
 source $::env(FLOW_DIR)/checks.tcl
 write_checks 4_place

@@ -1,6 +1,6 @@
-# Stage summary: slack by clock and unit, the cells by kind and Vt, and the
-# checks that the flow's gate reads. Every line of the summary is
-# "KEY value ...", so that scripts can take it apart.
+# Stage summary: the worst slack of each clock, the failing endpoints by unit,
+# and the cells by kind and Vt. Every line is "KEY value ...", so that scripts
+# can take it apart.
 proc unit_of {pin_name} {
     set name [lindex [split $pin_name /] 0]
     if {[string match u_* $name]} {
@@ -10,15 +10,17 @@ proc unit_of {pin_name} {
 }
 
 proc slack_summary {clock corner delay} {
+    set worst 0.0
+    set worst_paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
+    if {[llength $worst_paths] > 0} {
+        set worst [get_property [lindex $worst_paths 0] slack]
+    }
     set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set worst 0.0
     set total 0.0
     set units {}
     foreach path $paths {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
+        set total [expr {$total + [get_property $path slack]}]
         dict incr units [unit_of [get_full_name [get_property $path endpoint]]]
     }
     return [list $worst $total [llength $paths] $units]

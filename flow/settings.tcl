@@ -78,7 +78,7 @@ set cell_padding 0
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
-set setup_margin 0
+set setup_margin 30
 
 # TRIAL GLOBAL ROUTE
 set route_adjustment 0.5
