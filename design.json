@@ -80,7 +80,9 @@
       "+test=fullscale",
       "+test=r4_hazard",
       "+test=phase_steps",
-      "+test=profile_restart"
+      "+test=profile_restart",
+      "+test=streams",
+      "+test=short_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -118,9 +118,9 @@ class Case:
         count = self.engine.sync()
         self._op(OP_WAIT, (extra_cycles << 32) | count)
 
-    def reset(self, domain, phase=0, offer=None):
+    def reset(self, domain, phase=0, offer=None, shortest=False):
         flags = int(domain == "fe") | (int(offer is not None) << 1)
-        self._op(OP_RESET, offer or 0, flags, phase)
+        self._op(OP_RESET, offer or 0, flags, phase | int(shortest) << 2)
         if domain == "fe":
             self.engine.reset_fe()
         else:
@@ -511,8 +511,8 @@ def readback(lanes):
     case = Case("readback", 5, lanes)
     case.limit(500)
     case.ready(50)
-    for addr in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x3F, 0x40, 0x41, 0x42, 0x43, 0x7F,
-                 0x80, 0x81, 0x82, 0x83, 0xFF):
+    # every register after power-up
+    for addr in list(range(0x00, 0x09)) + [0x3F] + list(range(0x40, 0x100)):
         case.read(addr)
     case.wait()
 
@@ -764,7 +764,54 @@ def profile_restart(lanes):
     return case
 
 
-RUNS = [workload, core_reset, fe_reset, errors, readback, fullscale, r4_hazard, phase_steps, profile_restart]
+def short_reset(lanes):
+    # each reset held for the 8 cycles of its own clock that the interface
+    # specification allows, in mid-packet, with the access right after it
+    case = Case("short_reset", 11, lanes)
+    case.limit(100)
+    case.configure(3, standard_layout(303), process(1, 5), 77)
+    case.write(model.ADDR_CONTROL, control(threshold_shift=4))
+    case.wait()
+    case.raw([(header(model.TAG_WRITE, 1, 0x40 + 4 * 3), 0)])
+    case.reset("fe", offer=0x5555, shortest=True)
+    case.read(0x40 + 4 * 3)
+    case.read(model.ADDR_CONTROL)
+    case.wait()
+    case.raw([(header(model.TAG_WRITE, 1, 0x41 + 4 * 3), 0)])
+    case.reset("core", phase=1, offer=0x5555, shortest=True)
+    case.read(0x40 + 4 * 3)
+    case.read(model.ADDR_CONTROL)
+    case.wait()
+    case.reset("core", phase=2, shortest=True)
+    case.read(model.ADDR_ID)
+    case.wait()
+    case.read_counters()
+    return case
+
+
+def streams(lanes):
+    # every stream through two occasions: per-stream profile and tracker state
+    case = Case("streams", 10, lanes)
+    case.limit(1200)
+    case.ready(90)
+    for trp in range(16):
+        case.configure(trp, layout(500 + 211 * trp, 0, trp % 2, 0, 52), process(0, 2 * trp, 0),
+                       (trp - 8) * 40000)
+    case.wait()
+    for sfn in (40, 42):
+        for stream in range(32):
+            trp, antenna = stream >> 1, stream & 1
+            channel = path_spectrum([(8.0 + 3.3 * stream, 1.0)], 50.0, 0.03 * stream + 0.1 * sfn)
+            case.occasion(trp, antenna, sfn, stream % 10, channel, [0], noise=2.0)
+    case.wait()
+    for addr in range(0x80, 0x100):
+        case.read(addr)
+    case.read_counters()
+    return case
+
+
+RUNS = [workload, core_reset, fe_reset, errors, readback, fullscale, r4_hazard, phase_steps, profile_restart, streams,
+        short_reset]
 
 
 def main():
