@@ -37,12 +37,8 @@ TRANSFORM_CYCLES = 2
 POINTS = ifft.POINTS
 
 
-def mask(value, bits):
-    return value & ((1 << bits) - 1)
-
-
 def transform_cycles(lanes):
-    return 13 * (-(-4096 // lanes) + 9)
+    return 13 * (4092 // lanes + 10)
 
 
 # RE BLOCK HELPERS FOR VECTOR GENERATION

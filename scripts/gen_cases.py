@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import math
 import os
 import re
 import sys
