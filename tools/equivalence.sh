@@ -23,8 +23,8 @@ done
 gatesyn ref --top "$TOP" -G "LANES=$LANES" "${library_options[@]}" \
     -o "$work/in/ref.v" --findings "$work/findings.txt" $RTL_FILES
 
-# The reference holds an x where the IFFT's read network can index past its
-# word (SV-276 in synthesis), so an x of the reference may take any value.
+# Findings that name x, z, undriven signals or case pragmas are printed, since
+# the job lets an x of the reference take any value (golden_x: dont_care).
 grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' "$work/findings.txt" || true
 
 # JOB
