@@ -28,7 +28,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place route_trial early equivalence check-floorplan check-flow ci test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial early equivalence check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -133,18 +133,36 @@ early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/$(notdir $(BUILD))_early
 
 # CONTINUOUS INTEGRATION
-# The Python tests, the bench and mutants, the flow at full size as far as it
-# goes with its gate, the early sign-off run on the placed design, equivalence
-# of the synthesized netlist and the floorplan check. Any failure stops it.
+# Every step runs even when one before it failed, so that one CI run shows all
+# failures, and the target fails at the end if any step did.
+CI_STEPS := ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan
+
 ci:
-	$(MAKE) tech
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	count=$(words $(CI_STEPS)); bad=$$(echo $$failed | wc -w); \
+	echo "ci: $$((count - bad)) passed, $$bad failed"; \
+	test -z "$$failed" || { echo "failed steps:$$failed"; exit 1; }
+
+ci-tests: tech
 	python3 -m pytest -q tests/
+
+ci-bench:
 	$(SIGNOFF) run signoff/prs_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+
+ci-flow:
 	$(MAKE) place route_trial
 	$(MAKE) check-flow
+
+ci-early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
-	$(MAKE) equivalence
-	$(MAKE) check-floorplan
+
+ci-equivalence: equivalence
+
+ci-floorplan: check-floorplan
 
 clean:
 	rm -rf $(BUILD)
