@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
-LANES ?= 4
+LANES ?= 2
 PLATFORM_DIR := $(BUILD)/platform
 STAMPS := $(BUILD)/stamps
 

@@ -2,7 +2,7 @@
 module prs_engine
   import prs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        fe_clk,
