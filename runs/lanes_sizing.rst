@@ -116,5 +116,5 @@ Caveats
      - 0.3%
 
 The misses at three and five lanes are the twiddle table reads of one lane,
-as at four lanes before the setup margin. The default stays at four lanes
-until the value is chosen.
+as at four lanes before the setup margin. LANES was set to 2 after these runs
+(cdd6f09).
