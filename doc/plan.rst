@@ -1485,3 +1485,125 @@ in the model). A zero tap takes the first branch
 at every iteration and gives rnd(sum of A, 4) = 18,183. It never comes with a
 first path, since its power is zero and the interpolation denominator is
 then zero.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.5:1 at 58% starting utilization, where
+utilization is the synthesized standard-cell area plus the macro area over the
+core. The macros take 17,087.8 um2 (eight 16.72 x 84 um store banks, eight
+16.72 x 42 um profile banks and one 8.36 x 28 um FIFO). At two lanes synthesis
+gives 11,539.5 um2 of cells, so the core needs 49,478 um2. The core sits eight
+rows (2.16 um) inside the die, which gives a die of 277.83 x 185.22 um and a core
+of 273.51 x 180.90 um (run lanes-2). The short side runs north to south, the
+direction of M7. The floorplan script computes the outline from the netlist
+until RTL freeze, when it is fixed.
+
+Macros
+~~~~~~
+
+All pins of the three macros lie on their left edge, on M4.
+
+* The eight store banks stand upright in a row along the north edge. Each bank
+  has a 10 um channel in front of its pins, and the row spreads over the whole
+  edge: 8 x (16.72 + 10) = 213.8 um of 273.5 um, which leaves a 7.5 um gap for
+  cells beside each bank. A row packed in the middle left a corner pocket whose
+  logic overflowed global routing (run record place-r0 to place-r3). The
+  butterfly lanes, bank network and twiddle tables fill the band below.
+* The eight profile banks stand in mirrored pairs along the south-east, two
+  banks facing one 10 um channel, 173.8 um in all, below the profile unit.
+* The FIFO sits on the west edge below the first store channel, at about
+  mid-height, with its pins facing the ingress unit.
+* Every macro has a 1 um halo. Soft blockages cover the channels so that the
+  placer leaves room there for the bank registers and repair buffers, and the
+  gaps beside the store banks are held to 30% density during global placement.
+
+Pins
+~~~~
+
+Ingress pins are on the west edge, the report link (with ``rpt_clk``) on the
+east edge, and clocks, resets and scan on the south edge. Each edge keeps its
+pins clear of the macros that are flush with it.
+
+Power grid
+----------
+
+The chip feeds VDD and VSS only through the block's M7 straps, and with nothing
+above M7 it reaches them only where they meet the north and south edges. The
+M7 straps run north to south and are the block's supply pins, and the IR
+analysis feeds them at their ends (design review R7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD/VSS pair (um)
+     - share of tracks
+   * - M1, M2
+     - rails
+     - 0.018
+     - row
+     -
+   * - M5
+     - vertical
+     - 0.792
+     - 5.12
+     - 37.5%
+   * - M6
+     - horizontal
+     - 0.544
+     - 7.68
+     - 18.3% (limit 20%)
+   * - M7
+     - vertical
+     - 0.544
+     - 5.12
+     - 27.5% (limit 30%)
+
+A 0.544 um strap with its wide-metal spacing blocks 11 tracks of M6 or M7, which
+gives the shares above; they are figures of the settings and are measured again
+on the routed layout. The macros' M4 supply bars are tied to the M5 straps that
+cross them. V6 cuts use a pitch of 0.34 by 0.08 um, since stacked cuts at the
+default pitch break the cut spacing rule.
+
+The limit is 3% of 0.7 V, 21 mV, on each rail at the typical corner. The macros
+draw 41 mW (eight 3.0 mW, eight 2.0 mW and 1.0 mW), and until a workload gives
+the cells' power they take a planning figure of 20 mW spread by cell area. The
+grid was sized by an IR run at the floorplan (macros alone: VDD 1.31%, VSS
+1.23%) and checked after placement with the cells (VDD 2.27%, VSS 1.96%, run
+lanes-2). These figures rest on the SRAMs' stated power and the planning
+figure, so they are estimates.
+
+Timing budget
+-------------
+
+The core period is 740 ps at SS with 22.2 ps of setup uncertainty and 5% OCV on
+cells and nets, and 10% on the SRAMs, whose timing view is typical only. The
+SRAM read (218 ps in its view, 240 ps with the derate) fills one stage with its
+output register, so every SRAM is registered on both sides. The IFFT's nine
+stages from read request to write request are listed in *IFFT schedule*. The
+twiddle table reads are the paths with the least slack once wires are real
+(run record place-r5), and placement repairs setup with 30 ps in hand to cover
+the wires that routing adds. Half-rate paths have 1,480 ps and the front-end
+crossings a bound of one core period (see the constraints).
+
+Verification
+------------
+
+* The Python reference model (``model/``) is bit-exact to the RTL arithmetic of
+  this document, unit by unit. ``model/bank_schedule.py`` walks every cycle of
+  every pass at two to five lanes and fails on a bank shared by a read and a
+  returning write; ``model/r4_sweep.py`` runs the R4 sweep. Both have tests
+  that show them failing on a bad mapping or without the stall.
+* The top-level testbench is written from the interface specification and
+  compares every report beat with vectors that the model generates
+  (``scripts/gen_cases.py`` into ``tests/cases/``). Its runs, their purpose and
+  the review findings they cover are listed in the design review table.
+* Sign-off runs the bench on the RTL, its coverage and its mutants. Gate-level
+  simulation, equivalence, crossings and the layout checks follow the routed
+  design.
