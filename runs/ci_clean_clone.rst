@@ -1,0 +1,51 @@
+CI from a clean clone
+=====================
+
+``bash .ci/run`` ran twice in a fresh clone with a new, empty build folder, an
+empty HOME, no standard input and CI=true, on the 15-core machine while other
+work ran beside it. It calls ``make ci``, which runs six steps one after the
+other, each also when one before it failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clone of e4fed30 (LANES = 4)
+     - clone of f0134e8 (LANES = 2)
+   * - ci-tests (pytest, 20 tests)
+     - passed
+     - passed
+   * - ci-bench (lock, design, bench, mutants)
+     - failed
+     - failed
+   * - ci-flow (synthesis to placement, trial route, gate)
+     - passed, 26 checks
+     - passed, 26 checks
+   * - ci-early (early sign-off on the placed DEF)
+     - SIGNOFF PARTIAL
+     - SIGNOFF PARTIAL
+   * - ci-equivalence
+     - EQUIVALENT
+     - EQUIVALENT
+   * - ci-floorplan
+     - 59 passed
+     - 59 passed
+   * - wall time
+     - 12 min 6 s
+     - 10 min 9 s
+
+Both ended with ``ci: 5 passed, 1 failed`` and a non-zero exit. The bench run
+``test=short_reset`` fails at both commits::
+
+    BENCH FAIL: report beat 4 is 2000000000000001 last 0, expected 200000000000004c last 0 (test=short_reset, 351.130 ns)
+
+so the mutants check stopped at its first run without a mutant and took only
+80 to 92 s. The times above therefore leave out a full mutant run. The
+project's other mutant runs took 423 to 651 s each, so a passing bench should
+bring the whole CI to about 17 to 21 minutes, within the 30 minutes aimed at.
+Early sign-off takes about 6 minutes of it, the flow 2.5.
+
+The placed design of the second clone is the same as lanes-2: core_clk +44.3
+ps, half_clk +125.5 ps, rpt_clk +319.9 ps and fe_clk +1985.8 ps of setup slack
+at SS, 13.2% SLVT, 95,792 placed instances without macros, and +8.5 ps on the
+trial route.
