@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Proves the synthesized netlist of one build folder equal to the RTL with
-# eqcheck. Only its exit 0 passes.
 set -euo pipefail
 build=$(realpath "$1")
 work=$build/equivalence
