@@ -1,7 +1,5 @@
-# Facts for the flow's gate, one a line: unconstrained endpoints, the ports
-# that carry a generated clock out, each macro's placement and supplies, and
-# every supply pin left without a net. scripts/check_flow.py judges them.
 proc write_checks {stage} {
+    # The facts are written one a line and judged by scripts/check_flow.py.
     global block dbu report_dir
     set channel [open $report_dir/${stage}_checks.txt w]
 

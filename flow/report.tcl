@@ -1,6 +1,3 @@
-# Stage summary: the worst slack of each clock, the failing endpoints by unit,
-# and the cells by kind and Vt. Every line is "KEY value ...", so that scripts
-# can take it apart.
 proc unit_of {pin_name} {
     set name [lindex [split $pin_name /] 0]
     if {[string match u_* $name]} {
@@ -26,6 +23,8 @@ proc slack_summary {clock corner delay} {
     return [list $worst $total [llength $paths] $units]
 }
 
+# STAGE SUMMARY
+# Every line is "KEY value ...", for the flow's gate and the run records.
 proc report_stage {stage} {
     global block dbu report_dir
     set lines {}

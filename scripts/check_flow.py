@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Judge a flow stage for CI: slack, constraints, macros and supplies."""
-
 import argparse
 import fnmatch
 import os
@@ -129,7 +127,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Judge a placed stage of the flow for CI.")
     parser.add_argument("--reports", required=True, help="the stage's report folder")
     parser.add_argument("--stage", required=True, help="stage name, such as 4_place")
     parser.add_argument("--logs", nargs="+", required=True, help="logs of the stages that read the constraints")
