@@ -70,7 +70,7 @@ Trial route
 -----------
 
 The new trial global route (adjustment 0.5 on M2 to M7) told a different
-story. Its wires are 1.47 m long against 0.86 m of placed HPWL, and core_clk
+story. Its wires are 1.47 m long against 0.87 m of placed HPWL, and core_clk
 reads -158.7 ps on them (470 endpoints). With the seven clock nets that have
 over 200 sinks left out, since no tree is built yet, it still read -172.8 ps::
 

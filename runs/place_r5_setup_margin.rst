@@ -2,8 +2,8 @@ Run place-r5: setup margin for the twiddle table reads
 ======================================================
 
 place-r4 is place-r3's flow on the RTL at 15bebbb, where the IFFT write
-network and the profile unit's read-out had been rebuilt. Before timing repair
-the placement read -29.5 ps on core_clk (u_store, u_profile) and -97.3 ps on
+network and the profile unit's read-out had been rebuilt. Before timing repair,
+which is where place-r4 and place-r5 first differ, the placement read -29.5 ps on core_clk (u_store, u_profile) and -97.3 ps on
 half_clk (``u_config.u_formatter.rpt_data``). Repair met every clock at
 placement, with 12.7% SLVT. The trial route still missed core_clk by 28.2 ps,
 and only on the twiddle table reads::
@@ -16,7 +16,7 @@ Each such path runs from the angle register through the address decode of the
 1,025-entry table (fanouts of 14 to 16, up to 18.5 fF) and a multiplexer tree,
 16 cells in one cycle. The decode nets are long, and the trial route's wires on
 them are longer than the placement estimate. place-r3 and its rerun had shown
-losses of 17 to 42 ps on the same kind of path.
+losses of 17 to 42 ps, mostly on the same paths.
 
 We gave setup repair 30 ps in hand (``setup_margin``), which covers the loss
 seen. The placement still reports the slack against the plain clock.
