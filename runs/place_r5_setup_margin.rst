@@ -2,9 +2,10 @@ Run place-r5: setup margin for the twiddle table reads
 ======================================================
 
 place-r4 is place-r3's flow on the RTL at 15bebbb, where the IFFT write
-network and the profile unit's read-out had been rebuilt. Before timing repair,
-which is where place-r4 and place-r5 first differ, the placement read -29.5 ps on core_clk (u_store, u_profile) and -97.3 ps on
-half_clk (``u_config.u_formatter.rpt_data``). Repair met every clock at
+network and the profile unit's read-out had been rebuilt. The two runs are the
+same up to timing repair. Before it the placement read -29.5 ps on core_clk
+(u_store, u_profile) and -97.3 ps on half_clk
+(``u_config.u_formatter.rpt_data``). In place-r4 repair met every clock at
 placement, with 12.7% SLVT. The trial route still missed core_clk by 28.2 ps,
 and only on the twiddle table reads::
 
