@@ -152,3 +152,13 @@ Second review
        the sender begins every transfer after a reset with a one-beat NULL
        packet.
      - bench runs ``test=errors`` and ``test=core_reset``
+   * - S7
+     - Found by the bench: a core reset held for 8 core cycles (5.9 ns) ends
+       before the front end has closed the port, so a NULL sent right after
+       it is taken, then lost with the FIFO, and the next READ is discarded
+       as the resynchronizing beat.
+     - medium
+     - The interface specification requires every reset to be held for at
+       least 8 ``fe_clk`` cycles; the port can only be closed from the
+       front-end side.
+     - bench run ``test=short_reset`` at that minimum

@@ -518,7 +518,10 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time, with the clocks
-running. Each is held low for at least 8 cycles of its own clock. At power-up
+running. Each is held low for at least 8 ``fe_clk`` cycles (32.6 ns), since
+the port is closed from the front-end side: a core reset of 8 core cycles ends
+before ``ing_ready`` has fallen, and a beat sent right after it would be taken
+and then lost with the FIFO. At power-up
 both are low together for at least 8 ``fe_clk`` cycles with both clocks
 running, and ``ing_valid`` stays low until both have risen, since
 ``ing_ready`` is not defined before the reset has acted.

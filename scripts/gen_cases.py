@@ -768,8 +768,8 @@ def profile_restart(lanes):
 
 
 def short_reset(lanes):
-    # each reset held for the 8 cycles of its own clock that the interface
-    # specification allows, in mid-packet, with the access right after it
+    # each reset held for the 8 fe_clk cycles that the interface specification
+    # allows, in mid-packet, with the access right after it
     case = Case("short_reset", 11, lanes)
     case.configure(3, standard_layout(303), process(1, 5), 77)
     case.write(model.ADDR_CONTROL, control(threshold_shift=4))
