@@ -34,7 +34,8 @@ other, each also when one before it failed.
      - 12 min 6 s
      - 10 min 9 s
 
-Both ended with ``ci: 5 passed, 1 failed`` and a non-zero exit. The bench run
+Both ended with ``ci: 5 passed, 1 failed`` and a non-zero exit. A third clone,
+of d2deb0d and with HOME set to an empty string, gave the same in 9 min 6 s. The bench run
 ``test=short_reset`` fails at both commits::
 
     BENCH FAIL: report beat 4 is 2000000000000001 last 0, expected 200000000000004c last 0 (test=short_reset, 351.130 ns)

@@ -13,3 +13,4 @@ lanes-4,f81ae2e,trial route,38.3,0,-13.0,3.0,56210,,15280.3,108442,LANES=4; the 
 lanes-5,f81ae2e,trial route,39.7,0,-14.8,-28.7,85520,,17161.9,122476,LANES=5; 0.3% of the die over what detailed routing can fill
 ci-1,e4fed30,trial route,38.3,0,-13.0,3.0,56210,,15280.3,108442,clean clone with .ci/run; LANES=4; bench failed at test=short_reset; 12 min 6 s
 ci-2,f0134e8,trial route,44.3,0,-14.8,8.5,57906,,13691.9,95792,clean clone with .ci/run; LANES=2; bench failed at test=short_reset; 10 min 9 s
+ci-3,d2deb0d,trial route,44.3,0,-14.8,8.5,57906,,13691.9,95792,clean clone with .ci/run and an empty HOME; LANES=2; bench failed at test=short_reset; 9 min 6 s
