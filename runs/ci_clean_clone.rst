@@ -50,3 +50,17 @@ The placed design of the second clone is the same as lanes-2: core_clk +44.3
 ps, half_clk +125.5 ps, rpt_clk +319.9 ps and fe_clk +1985.8 ps of setup slack
 at SS, 13.2% SLVT, 95,792 placed instances without macros, and +8.5 ps on the
 trial route.
+
+After the reset-width fix (910ef5c), a clone of 9d433ff ran the same way, with
+the machine's environment less HOME, and passed every step::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        15 of 15 items passed, 39 s
+    PASS  mutants      2 of 2 items passed, 401 s
+    PASS  sdc          21 of 21 items passed, 388 s   (early, on the placed DEF)
+    Verdict: EQUIVALENT (exit 0)
+    ci: 6 passed, 0 failed
+
+It took 16 min 40 s, with the scan and clock-tree work of other runs beside it
+on the machine. The lock check reads N/A in a clone that has no locked
+specification beside it; CI has one.
