@@ -26,10 +26,8 @@ Equivalence
 
 The synthesized netlist of place-r4 was copied with the inverter that drives
 ``rpt_valid`` replaced by a buffer. The equivalence job found the difference
-and exited with 1 after 6 minutes 48 seconds::
-
-    [info] [eqcheck] Found difference for PO: rpt_valid (index 0)
-    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+at the output ``rpt_valid`` and exited with 1 after 6 minutes 48 seconds (the
+tool's lines are in the log excerpts of the tools notes).
 
 The same job on the unchanged netlist passed in 1 minute 23 seconds. A first
 mutant, an AND2 turned into an OR2 deep inside the netlist, was stopped after
