@@ -72,9 +72,9 @@ Trial route
 The new trial global route (adjustment 0.5 on M2 to M7) told a different
 story. Its wires are 1.47 m long against 0.87 m of placed HPWL, and core_clk
 reads -158.7 ps on them (470 endpoints). With the seven clock nets that have
-over 200 sinks left out, since no tree is built yet, it still read -172.8 ps::
+over 200 sinks left out, since no tree is built yet, it still read -172.8 ps. The tightest area, at (95.8, 183.5) um, was 143% of
+what detailed routing can fill, and 2.8% of the die was above 100%::
 
-    [INFO GRT-9011] Tightest area (95.8, 183.5) (98.0, 185.8) um: 143% of what detailed routing can fill; 2.8% of the die is above 100%.
     M6              551333        386135           70.04%             7 /  0 / 30709
     Total          3415141       1982139           58.04%            24 / 12 / 51658
 

@@ -7,11 +7,12 @@ need to spread cells there. In place-r2 we set the same layer adjustment (0.5
 on M2 to M7) before global placement, so that both judged capacity alike.
 
 It made the congestion worse, not better. The placer spread cells in general
-but kept filling the gaps beside the banks, and the trial route read::
+but kept filling the gaps beside the banks. The tightest area, at (95.8,
+160.7) um, was 152% of what detailed routing can fill, and 4.0% of the die was
+above 100%. The trial route read::
 
     M6              551333        383957           69.64%             7 /  0 / 36416
     Total          3414470       1981239           58.02%            27 / 17 / 74018
-    [INFO GRT-9011] Tightest area (95.8, 160.7) (98.0, 163.0) um: 152% of what detailed routing can fill; 4.0% of the die is above 100%.
 
 .. list-table::
    :header-rows: 1

@@ -30,10 +30,8 @@ During global placement a partial blockage of 30% lies over each gap (from a
 bank's right edge to the next bank's channel, over the bank's height). The
 bank's own registers and write multiplexers need about that much of the gap.
 It must be taken out before legalization. A first try that kept it in the
-floorplan failed ``check_placement`` with DPL-0033, because the gaps' end caps
-are fixed cells under it::
-
-    [WARNING DPL-9532] 2808 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_374_8_Left_946.
+floorplan failed ``check_placement``, because 2,808 of the gaps' end caps are
+fixed cells under it.
 
 The same run showed the store banks 12 nm above the core's top edge, because
 ``place_macro`` lifts them onto the M4 tracks of their pins. The banks now

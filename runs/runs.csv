@@ -2,7 +2,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,trial_route_wns_ps,overflow_tracks,drc,ar
 place-r0,98a441e,placement,-54.9,-592.7,,,,,15220.9,108011,design repair only; core_clk -54.9 and half_clk -1.6 at SS
 place-r1,6612906+,trial route,met,0,-12.7,-158.7,53293,,15258.3,108344,timing repair at placement; trial route congested over the store banks on M6
 place-r2,6612906+,trial route,met,0,-13.8,-147.6,74018,,15238.4,108196,placer given the trial route's reduced capacity; more congestion; rejected
-place-r3a,6612906+,placement (failed),,,,,,,,,gap blockage kept in the floorplan; check_placement DPL-0033 on 2808 end caps under it
+place-r3a,6612906+,placement (failed),,,,,,,,,gap blockage kept in the floorplan; check_placement failed on 2808 end caps under it
 place-r3,6612906+,trial route,met,0,-14.7,-17.1,51437,,15239.3,108298,gaps beside the store banks held to 30% during global placement
 place-r3b,6612906+,trial route,met,0,-13.4,-41.7,56267,,15201.2,107676,store banks one M4 pitch lower to stay inside the core
 place-r4,15bebbb,trial route,met,0,-17.8,-28.2,56374,,15274.9,108474,RTL at 15bebbb; trial route misses on the twiddle table reads
