@@ -166,3 +166,13 @@ ci-floorplan: check-floorplan
 
 clean:
 	rm -rf $(BUILD)
+
+# CLOCK TREE AND ROUTING
+.PHONY: cts
+INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
+
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
+
+$(eval $(STAMPS)/cts.sum: $$(INPUTS_cts))

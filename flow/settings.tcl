@@ -84,3 +84,16 @@ set setup_margin 30
 set route_adjustment 0.5
 set route_iterations 50
 set route_skip_fanout 200
+
+# CTS
+# Clock wires are estimated on M5, where the tree's upper levels are routed.
+# The slew aim at the slow corner keeps clock pins under 60 ps at typical.
+set clock_gated_units {u_ingress u_store u_ifft u_profile u_phase}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+set report_gate_inset 6.0 ;# um from the core's east edge to the divider gates
+set cts_setup_margin 30
+set hold_margin 10 ;# ps, at both corners

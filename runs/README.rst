@@ -9,17 +9,19 @@ each such run has a short record beside it. Its columns are these.
     the run's record was on top of it and was committed after.
 
 ``stage``
-    The last stage that ran. The flow ends at placement and a trial global
-    route.
+    The last stage that ran: placement with a trial global route, the clock
+    tree, or detailed routing.
 
 ``wns_ps``, ``tns_ps``
-    Worst and total setup slack at the slow corner over all clocks, on
-    placement estimates, after repair. ``met`` stands where the report of that
-    time gave no figure above zero.
+    Worst and total setup slack at the slow corner over all clocks, after
+    repair, on placement estimates, or on extracted wires once a run is
+    routed. ``met`` stands where the report of that time gave no figure above
+    zero.
 
 ``hold_ps``
-    core_clk hold at the fast corner with ideal clocks, before any hold
-    repair. It means little until the clock tree is built.
+    core_clk hold at the fast corner. Up to placement the clocks are ideal and
+    hold is not repaired, so it means little. From the clock tree on it is
+    the slack after hold repair, with the clocks propagated.
 
 ``trial_route_wns_ps``
     core_clk setup at the slow corner on the trial route's wires.
@@ -36,4 +38,4 @@ each such run has a short record beside it. Its columns are these.
 
 ``instances``
     Placed instances without macros and fill, taps and repair buffers
-    included. No clock tree is built yet, so its buffers are missing.
+    included. Rows up to placement have no clock tree buffers.

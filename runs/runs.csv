@@ -14,3 +14,5 @@ lanes-5,f81ae2e,trial route,39.7,0,-14.8,-28.7,85520,,17161.9,122476,LANES=5; 0.
 ci-1,e4fed30,trial route,38.3,0,-13.0,3.0,56210,,15280.3,108442,clean clone with .ci/run; LANES=4; bench failed at test=short_reset; 12 min 6 s
 ci-2,f0134e8,trial route,44.3,0,-14.8,8.5,57906,,13691.9,95792,clean clone with .ci/run; LANES=2; bench failed at test=short_reset; 10 min 9 s
 ci-3,d2deb0d,trial route,44.3,0,-14.8,8.5,57906,,13691.9,95792,clean clone with .ci/run and an empty HOME; LANES=2; bench failed at test=short_reset; 9 min 6 s
+cts-r0,9d433ff+,clock tree,38.8,0,9.8,,,,14456.6,100999,SRAM clock pins taken off before the tree and put on the nearest leaf after; 118 ps clock slew; rejected
+cts-r1,9d433ff+,clock tree,31.2,0,10.0,,,,14209.7,99939,SRAM clock pins on the tree builder's own leaves; skew 16.5 ps at SS; SLVT 16.7%

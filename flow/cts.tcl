@@ -1,0 +1,114 @@
+set previous 4_place
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set stage_start [clock seconds]
+
+proc move_center {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc location_um {inst} {
+    set box [$inst getBBox]
+    return [format "%.1f %.1f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# UNIT CLOCK GATES
+# The placer leaves each unit gate next to its enable logic in u_clocks. The
+# gate goes to the centroid of its unit's cells, so that the trunk carries one
+# gated branch to each unit and the unit's subtree hangs below it.
+set unit_counts {}
+set unit_sum_x {}
+set unit_sum_y {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit ni $clock_gated_units} continue
+    lassign [$inst getLocation] x y
+    dict incr unit_counts $unit
+    dict incr unit_sum_x $unit [expr {$x + [$master getWidth] / 2}]
+    dict incr unit_sum_y $unit [expr {$y + [$master getHeight] / 2}]
+}
+foreach unit $clock_gated_units {
+    set gate [$block findInst u_clocks.u_gate_[string range $unit 2 end].u_icg]
+    set count [dict get $unit_counts $unit]
+    set from [location_um $gate]
+    move_center $gate [expr {[dict get $unit_sum_x $unit] / $count}] [expr {[dict get $unit_sum_y $unit] / $count}]
+    puts "Clock gate [$gate getName] of $unit ($count cells): $from -> [location_um $gate]"
+}
+
+# HALF-RATE GATES
+# Both divider gates sit by the report pins on the east edge, rpt_clk's so that
+# the forwarded clock leaves the block close to the data it times.
+set pin_sum_y 0
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {![string match rpt_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set pin_sum_y [expr {$pin_sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr pin_count
+}
+set report_y [expr {$pin_sum_y / $pin_count}]
+set report_x [expr {[[$block getCoreArea] xMax] - int($report_gate_inset * $dbu)}]
+set row_pitch [[[$block findInst u_clocks.u_rpt_gate.u_icg] getMaster] getHeight]
+foreach name {u_clocks.u_rpt_gate.u_icg u_clocks.u_half_gate.u_icg} offset {0 1} {
+    set gate [$block findInst $name]
+    set from [location_um $gate]
+    move_center $gate $report_x [expr {$report_y + $offset * $row_pitch}]
+    puts "Clock gate $name: $from -> [location_um $gate]"
+}
+detailed_placement
+
+# CLOCK TREES
+# The tree builder gives each SRAM clock pin a leaf buffer of its own inside
+# the register tree of its clock and balances it with the registers, so the
+# SRAMs stay on their nets. The clock report gives their latency against the
+# registers' mean.
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts -out_file $report_dir/5_cts_tree.txt
+
+# PORT BUDGETS
+# The ingress budgets count from the mean arrival of the tree that is now
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_stage 5_cts_unrepaired
+report_clocks 5_cts_unrepaired
+
+# DESIGN REPAIR
+# The divider's enable now runs to the gates on the east edge.
+repair_design
+global_connect
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at the slow corner and hold at
+# both. The SRAM inputs need 50 ps of hold at every corner in their views.
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_cts
+report_clocks 5_cts
+report_runtime 5_cts $stage_start
+source $::env(FLOW_DIR)/checks.tcl
+write_checks 5_cts
+
+write_db $result_dir/5_cts.odb
