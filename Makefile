@@ -168,11 +168,16 @@ clean:
 	rm -rf $(BUILD)
 
 # CLOCK TREE AND ROUTING
-.PHONY: cts
+.PHONY: cts route
 INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
+INPUTS_route = $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/5_cts.odb
 
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
-$(eval $(STAMPS)/cts.sum: $$(INPUTS_cts))
+route: $(BUILD)/final.def
+$(BUILD)/final.def: $(STAMPS)/route.sum
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
+
+$(foreach stage,cts route,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))

@@ -97,3 +97,12 @@ set clock_max_slew 50
 set report_gate_inset 6.0 ;# um from the core's east edge to the divider gates
 set cts_setup_margin 30
 set hold_margin 10 ;# ps, at both corners
+
+# ROUTING
+# Global routing uses about a quarter of the tracks on M2 to M7. Every cut of
+# the capacity that was tried left overflows of a track or two on gcell edges
+# that still had free tracks, so the capacity is not cut.
+set global_route_adjustment 0.0
+set global_route_iterations 50
+set route_setup_margin 10
+set detailed_route_iterations 64

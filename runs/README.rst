@@ -24,14 +24,17 @@ each such run has a short record beside it. Its columns are these.
     the slack after hold repair, with the clocks propagated.
 
 ``trial_route_wns_ps``
-    core_clk setup at the slow corner on the trial route's wires.
+    core_clk setup at the slow corner on the trial route's wires, or for a
+    routed run on the global routes before their repair.
 
 ``overflow_tracks``
     The trial route's overflow of the capacity reduced by half on M2 to M7. No
-    run so far had a gcell edge without a real free track.
+    run so far had a gcell edge without a real free track. For a routed run it
+    is the overflow of the global route, whose capacity is not reduced.
 
 ``drc``
-    Empty, since no run reaches detailed routing.
+    The router's violations after detailed routing, empty for runs that stop
+    before it.
 
 ``area_um2``
     Standard cells and taps.

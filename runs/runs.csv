@@ -16,3 +16,5 @@ ci-2,f0134e8,trial route,44.3,0,-14.8,8.5,57906,,13691.9,95792,clean clone with 
 ci-3,d2deb0d,trial route,44.3,0,-14.8,8.5,57906,,13691.9,95792,clean clone with .ci/run and an empty HOME; LANES=2; bench failed at test=short_reset; 9 min 6 s
 cts-r0,9d433ff+,clock tree,38.8,0,9.8,,,,14456.6,100999,SRAM clock pins taken off before the tree and put on the nearest leaf after; 118 ps clock slew; rejected
 cts-r1,9d433ff+,clock tree,31.2,0,10.0,,,,14209.7,99939,SRAM clock pins on the tree builder's own leaves; skew 16.5 ps at SS; SLVT 16.7%
+route-r0,1f14e35+,detailed route,23.5,0,-1.9,8.0,0,0,14209.7,99939,no repair on the global routes; hold missed at 4 endpoints after extraction
+route-r1,1f14e35+,detailed route,29.0,0,7.4,8.0,0,0,14383.4,101412,setup and hold repaired on the global routes; every clock met at SS and FF; 2 min 17 s

@@ -1,0 +1,74 @@
+set previous 5_cts
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set stage_start [clock seconds]
+
+# GLOBAL ROUTE
+# No -allow_congestion: an overflow left after the last iteration stops the run.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+global_route -congestion_iterations $global_route_iterations -verbose \
+    -congestion_report_file $report_dir/6_global_route_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# Global routes lengthen the hold paths that the clock tree stage padded on
+# placement estimates, so both checks are repaired again. The cells that
+# repair moves are placed and their nets routed again.
+estimate_parasitics -global_routing
+report_stage 6_global_route_unrepaired
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_global_route_repair_congestion.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 6_global_route
+report_runtime 6_global_route $stage_start
+write_db $result_dir/6_global_route.odb
+set global_route_end [clock seconds]
+
+# DETAILED ROUTE
+set detailed_start $global_route_end
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $detailed_route_iterations -output_drc $report_dir/6_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set detailed_end [clock seconds]
+puts "router_violations $violations"
+
+# The database and DEF are written before extraction, which drops the router's
+# patches.
+write_db $result_dir/6_route.odb
+write_def $result_dir/final.def
+
+# SLACK ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $result_dir/6_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $result_dir/6_route.spef
+}
+report_stage 6_route
+report_clocks 6_route
+
+# The stage summary gives setup at SS and hold at FF. Routed slack is also
+# kept for the other corner of each check.
+set channel [open $report_dir/6_route_summary.txt a]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [slack_summary $name fast max] worst total count
+    puts $channel [format "setup %s fast %.1f %.1f %d" $name $worst $total $count]
+    lassign [slack_summary $name slow min] worst total count
+    puts $channel [format "hold %s slow %.1f %.1f %d" $name $worst $total $count]
+}
+puts $channel "router_violations $violations"
+puts $channel [format "runtime_s global_route %d detailed_route %d total %d" [expr {$global_route_end - $stage_start}] \
+    [expr {$detailed_end - $detailed_start}] [expr {[clock seconds] - $stage_start}]]
+close $channel
+source $::env(FLOW_DIR)/checks.tcl
+write_checks 6_route
