@@ -47,3 +47,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset port is taken into a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fe_rst_n"]
+modes = ["func"]
+reason = "the front-end reset port is taken into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.core_pending", "u_clocks.port_closed", "u_clocks.read_reset"]
+modes = ["func"]
+reason = "levels of the reset entry sequence, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray_q"]
+gated_by = ["u_clocks.core_rst", "u_clocks.fe_rst_core"]
+modes = ["func"]
+reason = "Gray-coded write pointer into the read side, cleared by the read side's reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray_q"]
+gated_by = ["u_clocks.fe_rst"]
+modes = ["func"]
+reason = "Gray-coded read pointer into the write side, cleared by the write side's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.last_column_q"]
+modes = ["func"]
+reason = "the ing_last column is written at the write pointer and read only behind the synchronized write pointer, as the macro's words are"
