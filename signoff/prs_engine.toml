@@ -1,4 +1,4 @@
-include = "signoff/prs_engine.limits.toml"
+include = ["signoff/prs_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
