@@ -33,6 +33,9 @@ foreach blockage $gap_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.path.join(ROOT, "build", "flow", "platform")
+LEFS = ["tech7.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef"]
+CHAIN_JUDGES = ("scan chains", "chained flops", "chain balance", "chain ends", "lockup latches", "scan enable")
+
+
+def small_design(fault=None):
+    """A placed DEF of 16 chains of two flops each, with one fault at most."""
+    components, nets = [], {}
+
+    def add(name, master):
+        components.append(f"    - {name} {master} + PLACED ( 10000 10000 ) N ;")
+
+    def join(net, part, pin):
+        nets.setdefault(net, []).append(f"( {part} {pin} )")
+
+    add("gate", "ICGx1_ASAP7_75t_L")
+    join("core_clk", "PIN", "core_clk")
+    join("core_clk", "gate", "CLK")
+    join("gated_clk", "gate", "GCLK")
+    join("fe_clk", "PIN", "fe_clk")
+    add("enable_buffer", "BUFx2_ASAP7_75t_L")
+    join("scan_en", "PIN", "scan_en")
+    join("scan_en", "enable_buffer", "A")
+    join("scan_en_1", "enable_buffer", "Y")
+    join("scan_en_1", "gate", "SE")
+    if fault == "tied_gate":
+        add("idle_gate", "ICGx1_ASAP7_75t_L")
+        add("tie", "TIELOx1_ASAP7_75t_L")
+        join("gated_clk", "idle_gate", "CLK")
+        join("idle_clk", "idle_gate", "GCLK")
+        join("zero", "tie", "L")
+        join("zero", "idle_gate", "SE")
+
+    for chain in range(16):
+        count = 4 if fault == "unbalanced" and chain == 9 else 2
+        flops = [f"c{chain}_f{index}" for index in range(count)]
+        if fault == "synchronizer_end" and chain == 5:
+            flops[-1] = "u_sync.stage1_q$_DFF_P_"
+        net = f"scan_in[{chain}]"
+        join(net, "PIN", net)
+        for index, flop in enumerate(flops):
+            add(flop, "SDFHx1_ASAP7_75t_L")
+            join("scan_en_1", flop, "SE")
+            front_end = index == 0 and (chain == 0 or (fault == "no_lockup" and chain == 7))
+            join("fe_clk" if front_end else "gated_clk", flop, "CLK")
+            if fault == "broken" and chain == 3 and index == 1:
+                net = f"{flop}_qn"
+            join(net, flop, "SI")
+            net = f"{flop}_qn"
+            join(net, flop, "QN")
+            if chain == 0 and index == 0:
+                add("lockup", "DLLx1_ASAP7_75t_L")
+                join("fe_clk", "lockup", "CLK")
+                join(net, "lockup", "D")
+                net = "lockup_q"
+                join(net, "lockup", "Q")
+        add(f"out_buffer_{chain}", "BUFx2_ASAP7_75t_L")
+        join(net, f"out_buffer_{chain}", "A")
+        join(f"scan_out[{chain}]", f"out_buffer_{chain}", "Y")
+        join(f"scan_out[{chain}]", "PIN", f"scan_out[{chain}]")
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN prs_engine ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 100000 ) ;",
+             "ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1772 BY 1 STEP 54 0 ;",
+             f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS", f"NETS {len(nets)} ;"]
+    lines += [f"    - {net} {' '.join(ends)} + USE SIGNAL ;" for net, ends in nets.items()]
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+class CheckScanChains(unittest.TestCase):
+    def run_check(self, fault):
+        with tempfile.TemporaryDirectory() as folder:
+            placed = os.path.join(folder, "placed.def")
+            with open(placed, "w") as handle:
+                handle.write(small_design(fault))
+            netlist = os.path.join(folder, "synth.v")
+            with open(netlist, "w") as handle:
+                handle.write("module prs_engine ();\nendmodule\n")
+            result = subprocess.run(
+                [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), "--def", placed,
+                 "--netlist", netlist, "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+                 "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS]],
+                capture_output=True, text=True)
+        verdicts = {}
+        for line in result.stdout.splitlines():
+            verdict, _, rest = line.partition("  ")
+            verdicts[rest.split(":")[0]] = verdict
+        self.assertEqual(sorted(judge for judge in CHAIN_JUDGES if judge in verdicts), sorted(CHAIN_JUDGES), result.stdout)
+        return verdicts, result.stdout
+
+    def test_sound_chains_pass(self):
+        verdicts, output = self.run_check(None)
+        for judge in CHAIN_JUDGES:
+            self.assertEqual(verdicts[judge], "PASS", output)
+
+    def test_faults_fail(self):
+        expected = {"broken": "scan chains", "unbalanced": "chain balance", "synchronizer_end": "chain ends",
+                    "no_lockup": "lockup latches", "tied_gate": "scan enable"}
+        for fault, judge in expected.items():
+            verdicts, output = self.run_check(fault)
+            self.assertEqual(verdicts[judge], "FAIL", f"{fault}\n{output}")
+
+if __name__ == "__main__":
+    unittest.main()
