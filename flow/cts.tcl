@@ -92,8 +92,8 @@ repair_design
 global_connect
 
 # TIMING REPAIR
-# Both corners are loaded, so setup is repaired at the slow corner and hold at
-# both. The SRAM inputs need 50 ps of hold at every corner in their views.
+# Setup and hold are repaired over both corners. The SRAM inputs need 50 ps of
+# hold at every corner in their views.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect

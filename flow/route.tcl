@@ -8,11 +8,27 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set stage_start [clock seconds]
 
+# The router accepts an overflow of the reduced capacity where real tracks are
+# left, and lists every overflowing gcell edge in its congestion report, which
+# it writes only when there is one. Any entry stops the run.
+proc stop_on_overflow {report} {
+    if {![file exists $report]} {
+        return
+    }
+    set channel [open $report]
+    set edges [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    if {$edges > 0} {
+        error "global route overflows on $edges gcell edges, listed in $report"
+    }
+}
+
 # GLOBAL ROUTE
-# No -allow_congestion: an overflow left after the last iteration stops the run.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
-global_route -congestion_iterations $global_route_iterations -verbose \
-    -congestion_report_file $report_dir/6_global_route_congestion.rpt
+set congestion_report $report_dir/6_global_route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations $global_route_iterations -verbose -congestion_report_file $congestion_report
+stop_on_overflow $congestion_report
 
 # REPAIR ON GLOBAL ROUTES
 # Global routes lengthen the hold paths that the clock tree stage padded on
@@ -22,9 +38,12 @@ estimate_parasitics -global_routing
 report_stage 6_global_route_unrepaired
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set congestion_report $report_dir/6_global_route_repair_congestion.rpt
+file delete $congestion_report
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_global_route_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
+stop_on_overflow $congestion_report
 global_connect
 check_placement -verbose
 

@@ -136,6 +136,17 @@ The run times are wall times on four threads, on a machine that other runs
 shared. The whole make target took 4 min 10 s, the clock tree stage included.
 The DEF has no shape or via above M7.
 
+Overflow check
+--------------
+
+The router does not stop on an overflow of the reduced capacity where real
+tracks are left, even without ``-allow_congestion``. A copy of the flow with a
+30% cut on M2 to M7 went on through detailed routing and wrote its DEF. The
+routing script now reads the router's congestion report after each global
+route and stops on any entry. Run on that copy, it stopped after the first
+global route with 2,598 overflowing gcell edges, and on the real settings it
+passes.
+
 Not done or not checked
 -----------------------
 
