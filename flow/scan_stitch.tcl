@@ -137,7 +137,7 @@ proc settle_end {segment} {
 # The flop after a lockup latch must be on core_clk itself and not on a clock
 # generated from it, since the functional constraints bound paths from fe_clk
 # to core_clk only.
-proc lead_with {segment clock} {
+proc move_to_front {segment clock} {
     for {set index 0} {$index < [llength $segment]} {incr index} {
         set pin [get_pins "[[lindex $segment $index 0] getName]/CLK"]
         if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
@@ -166,7 +166,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set segment [lsearch -all -inline -index 3 -exact $path $domain]
         if {[llength $segment] > 0} {
             if {[llength $segments] > 0} {
-                set segment [lead_with $segment $domain]
+                set segment [move_to_front $segment $domain]
             }
             lappend segments [settle_end $segment]
         }
