@@ -256,6 +256,22 @@ def check_transform(record, tolerance=TRANSFORM_TOLERANCE):
     return error
 
 
+def zero_denominator(taps, peak_shift, threshold_shift):
+    """The first-path search passes the peak rule, finds a tap and then stops
+    only because 2P[t] - P[t-1] - P[t+1] is 0, so a divider run would have
+    turned the report into a measured one."""
+    powers = [i * i + q * q for i, q in taps]
+    peak = max(powers)
+    if peak == 0 or peak * len(powers) < sum(powers) << peak_shift:
+        return False
+    tap = next(t for t, value in enumerate(powers) if value >= peak >> threshold_shift)
+    while tap < len(powers) - 1 and powers[tap + 1] > powers[tap]:
+        tap += 1
+    before = powers[tap - 1] if tap > 0 else 0
+    after = powers[tap + 1] if tap < len(powers) - 1 else 0
+    return 2 * powers[tap] - before - after == 0
+
+
 def tracked_phase(desc):
     tracker = desc["tracker"]
     return tracker["phase"] / 65536.0
@@ -328,6 +344,14 @@ def core_reset(lanes):
     cfg = case.engine.trp_config(4)
     beats = pack_res(case.block_values(cfg, 2, 3, channel))
 
+    # stream 0 tracked twice from a negative rate seed, so that its phase,
+    # cycles, rate and time are all away from 0 when the reset comes
+    case.configure(0, standard_layout(1234), process(0, 0), -251658)
+    for sfn, carrier in ((2, 0.2), (4, 0.55)):
+        case.occasion(0, 0, sfn, 5, path_spectrum([(33.0, 1.0)], 50.0, carrier), four_symbols(), noise=3.0)
+    case.wait()
+    case.read_tracker(0)
+
     # counters and CONTROL away from their reset values
     case.wait()
     case.write(model.ADDR_CONTROL, control(threshold_shift=2, beta_shift=5))
@@ -348,6 +372,7 @@ def core_reset(lanes):
     case.read_counters()
     case.read(0x40 + 4 * 4)
     case.read(0x42 + 4 * 4)
+    case.read_tracker(0)
     case.read_tracker(8)
     case.wait()
 
@@ -638,7 +663,18 @@ def fullscale(lanes):
     case.occasion(15, 1, 7, 0, path_spectrum([(20.0, 1.0)], 1.0, 0.7), [0])
     case.occasion(15, 1, 8, 0, constant_spectrum(0), [0])
     case.wait()
+
+    # zero interpolation denominator: a weak path at tap 114 peaks at a power
+    # of 1,373, below 2^11, so the threshold is 0, the first path is tap 0 and
+    # taps 0 and 1 are both 0
+    case.write(model.ADDR_CONTROL, control(threshold_shift=11, peak_shift=2))
+    case.configure(14, layout(1400, 3, 0, 0, 24), process(0, 0, 1), 0)
+    record = case.occasion(14, 0, 9, 0, path_spectrum([(114.0, 1.0)], 2.0), [0])
+    assert record["result"]["no_path"], "the zero-denominator occasion found a first path"
+    assert zero_denominator(case.engine.profiles[28].taps, 2, 11), "the occasion does not end on a zero denominator"
+    case.wait()
     case.read_tracker(26)
+    case.read_tracker(28)
     case.read_tracker(30)
     case.read_counters()
     return case
