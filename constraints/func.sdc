@@ -82,3 +82,10 @@ set_input_delay -clock rpt_clk -max 740 $report_inputs
 set_input_delay -clock rpt_clk -min 0 $report_inputs
 set_output_delay -clock rpt_clk -max 740 $report_outputs
 set_output_delay -clock rpt_clk -min 0 $report_outputs
+
+# SCAN PORTS
+# The chains only shift in shift mode. In functional mode the scan ports are timed
+# with no outside delay, so that every endpoint keeps a constraint.
+set scan_edge [at_mean_arrival core_clk]
+set_input_delay {*}$scan_edge 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_edge 0 [get_ports {scan_out[*]}]

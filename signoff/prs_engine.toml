@@ -19,6 +19,15 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# FUNCTIONAL-MODE SCAN PORTS
+# The chains shift only in shift mode, so in functional mode the scan ports have
+# no outside delay.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # MODES
 [[mode]]
 name = "func"
@@ -42,6 +51,11 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the fe_clk tree to the core_clk tree"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
