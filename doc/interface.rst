@@ -116,7 +116,9 @@ Ports
      - 16
      - scan_clk
      - south
-     - scan chain outputs, low until the chains are stitched
+     - scan chain outputs; tied low in the RTL, and the last flop of each
+       chain once the chains are stitched, so they carry no meaning in
+       functional mode
 
 A beat moves on a rising edge of its link's clock when valid and ready are both
 high. The sender must hold valid, data and last stable until the beat moves.
