@@ -28,7 +28,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place route_trial early equivalence scan-shift check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence scan-shift check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -123,6 +123,10 @@ check-flow: $(BUILD)/4_place.def
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 4_place \
 	    --logs $(BUILD)/1_setup.log $(BUILD)/2_floorplan.log $(BUILD)/3_power_grid.log $(BUILD)/4_place.log
 
+check-route: $(BUILD)/final.def
+	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 6_route --hold --routed \
+	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log
+
 test-floorplan: $(PLATFORM_FILES)
 	python3 tests/test_check_floorplan.py
 
@@ -159,6 +163,8 @@ ci-bench:
 ci-flow:
 	$(MAKE) place route_trial
 	$(MAKE) check-flow
+	$(MAKE) route gds
+	$(MAKE) check-route
 
 ci-early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
@@ -184,3 +190,15 @@ $(BUILD)/final.def: $(STAMPS)/route.sum
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 $(foreach stage,cts route,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
+
+# GDS
+# The routed DEF is merged with the cells' layouts on the seven-layer layer map.
+# The SRAMs are abstracts without a layout.
+INPUTS_gds = $(BUILD)/final.def $(PLATFORM_FILES)
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(abspath $(BUILD)/final.def) -rd in_files="$(addprefix $(abspath $(PLATFORM_DIR))/,$(notdir $(KIT_GDS)))" \
+	    -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(PLATFORM_DIR))/asap7.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/7_gds.log
+$(STAMPS)/gds.sum: $(INPUTS_gds)

@@ -73,6 +73,31 @@ def check(args):
         judge(f"setup {clock}", reason is not None,
               detail + (f", listed as pending: {reason}" if reason else ", not listed as pending"))
 
+    # HOLD AND ROUTING
+    # Hold means something once the clock tree is built, so it is judged where the
+    # stage's summary gives it at the fast corner. Router violations are judged
+    # where the stage has routed.
+    holds = [words for words in summary if words[0] == "hold" and len(words) >= 6 and words[2] == "fast"]
+    for words in holds if args.hold else []:
+        clock, worst, total, count = words[1], float(words[3]), float(words[4]), int(words[5])
+        detail = f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {count} failing endpoints at the fast corner"
+        if worst >= 0.0:
+            judge(f"hold {clock}", True, detail)
+            continue
+        reason = pending_reason(pending, args.name, "slack", f"hold/{args.mode}/*")
+        judge(f"hold {clock}", reason is not None,
+              detail + (f", listed as pending: {reason}" if reason else ", not listed as pending"))
+    if args.hold and not holds:
+        raise Failed("the summary has no hold lines at the fast corner")
+    violations = [words for words in summary if words[0] == "router_violations"]
+    if args.routed:
+        if not violations:
+            raise Failed("the summary has no router_violations line")
+        count = int(violations[-1][1])
+        reason = None if count == 0 else pending_reason(pending, args.name, "routing", "*")
+        judge("router violations", count == 0 or reason is not None,
+              f"{count} violations" + (f", listed as pending: {reason}" if reason else ""))
+
     # CONSTRAINTS
     clock_ports = {words[2] for words in facts if words[0] == "clock_port"}
     unconstrained = [words[1] for words in facts if words[0] == "unconstrained_endpoint" and words[1] not in clock_ports]
@@ -131,6 +156,8 @@ def main():
     parser.add_argument("--reports", required=True, help="the stage's report folder")
     parser.add_argument("--stage", required=True, help="stage name, such as 4_place")
     parser.add_argument("--logs", nargs="+", required=True, help="logs of the stages that read the constraints")
+    parser.add_argument("--hold", action="store_true", help="judge hold at the fast corner (after the clock tree)")
+    parser.add_argument("--routed", action="store_true", help="judge the router's violation count")
     parser.add_argument("--pending", default="signoff/pending", help="sign-off's list of open items")
     parser.add_argument("--name", default="prs_engine", help="the design's name in pending keys")
     parser.add_argument("--mode", default="func")

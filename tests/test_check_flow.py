@@ -39,6 +39,18 @@ class CheckFlow(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL  setup core_clk: WNS -20.0 ps", result.stdout)
 
+    def test_routed_stage_fails_on_hold_and_violations(self):
+        folder = os.path.join(CASES, "bad_route")
+        result = subprocess.run(
+            [sys.executable, SCRIPT, "--reports", folder, "--stage", "6_route", "--hold", "--routed",
+             "--logs", os.path.join(folder, "6_route.log"), "--pending", os.path.join(CASES, "absent_pending"),
+             "--macros", "2"],
+            capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL  hold core_clk: WNS -6.5 ps", result.stdout)
+        self.assertIn("FAIL  router violations: 3 violations", result.stdout)
+        self.assertIn("PASS  setup core_clk: WNS 12.0 ps", result.stdout)
+
     def test_missing_report_fails(self):
         result = run("absent")
         self.assertEqual(result.returncode, 1)
