@@ -125,15 +125,16 @@ module prs_config
 
   // HANDSHAKE CHECKS
   // Each toggle may change only once the previous change has been taken, which
-  // also spaces its changes at least two core cycles apart.
-  assert property (@(posedge clk) disable iff (half_rst)
+  // also spaces its changes at least two core cycles apart. The checks wait for
+  // a known reset, since before the first clock edges the toggles are unknown.
+  assert property (@(posedge clk) disable iff (half_rst !== 1'b0)
     $changed(cmd_toggle) |-> $past(cmd_toggle == cmd_taken_toggle) || $changed(cmd_taken_toggle));
-  assert property (@(posedge clk) disable iff (half_rst)
+  assert property (@(posedge clk) disable iff (half_rst !== 1'b0)
     cmd_toggle != cmd_taken_toggle && $past(cmd_toggle != cmd_taken_toggle) && $stable(cmd_taken_toggle)
       |-> $stable(cmd));
-  assert property (@(posedge clk) disable iff (half_rst)
+  assert property (@(posedge clk) disable iff (half_rst !== 1'b0)
     $changed(result_toggle) |-> $past(result_toggle == result_taken_toggle) || $changed(result_taken_toggle));
-  assert property (@(posedge clk) disable iff (half_rst)
+  assert property (@(posedge clk) disable iff (half_rst !== 1'b0)
     result_toggle != result_taken_toggle && $past(result_toggle != result_taken_toggle)
       && $stable(result_taken_toggle) |-> $stable(result));
 
