@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+set -euo pipefail
+kind=$1
+work=$2
+mkdir -p "$work"
+
+# FILE LIST
+# The kit's models stand for every cell, the clock gate of the RTL included.
+python3 scripts/cell_models.py --out "$work/cells"
+{
+    echo tests/reset_x_tb.sv
+    ls tb/macros/*.sv
+    cat "$work/cells/cells.f"
+    if [ "$kind" = rtl ]; then
+        printf '%s\n' $RTL_FILES
+    else
+        echo "$NETLIST"
+    fi
+} > "$work/files.f"
+
+# SIMULATION
+# Four states throughout. The cells' specify blocks are left out, so that an
+# unknown value comes from the logic alone.
+rm -f "$work/status.txt" "$work/result.txt"
+status=0
+poppy sim -f "$work/files.f" --top reset_x_tb -nospecify --threads "$THREADS" --seed 1 \
+    --status "$work/status.txt" --status-ended > "$work/sim.log" 2>&1 || status=$?
+
+# RESULT
+# The simulator's exit, how the run ended and its failed assertions, in words
+# that the judge reads. Its times are in ticks of 1 ps, the finest precision of
+# the sources.
+{
+    echo "exit $status"
+    sed -n 2p "$work/status.txt" 2> /dev/null | awk '{ printf "ended %s %.3f\n", $1, $2 / 1000 }' || true
+    awk '/^(ERROR|FATAL): .*(ProcAssertFail|assertion)/ { where = $2; getline; printf "assertion %.3f %s\n", $2 / 1000, where }' \
+        "$work/sim.log"
+} > "$work/result.txt"
