@@ -202,3 +202,53 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	    -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(PLATFORM_DIR))/asap7.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/7_gds.log
 $(STAMPS)/gds.sum: $(INPUTS_gds)
+
+# PROJECT CHECKS
+# Targets of the requirements that sign-off does not measure. Each check writes
+# its figure into FIGURES, and fails on a miss or when it cannot run.
+include tools/checks.mk
+CHECKS ?= build/checks
+FIGURES := $(CHECKS)/figures.json
+ROUTED_DB = $(BUILD)/6_route.odb
+ROUTED_DEF = $(BUILD)/final.def
+GDS ?= $(BUILD)/final.gds
+CHECK_STEPS := check-reset-x check-reset-x-netlist check-gating check-cells check-straps check-gds check-idle-power
+.PHONY: checks $(CHECK_STEPS)
+
+checks:
+	@failed=""; \
+	for step in $(CHECK_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	count=$(words $(CHECK_STEPS)); bad=$$(echo $$failed | wc -w); \
+	echo "checks: $$((count - bad)) passed, $$bad failed"; \
+	test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
+
+check-reset-x:
+	RTL_FILES="$(RTL_FILES)" $(RESET_SIM) rtl $(CHECKS)/reset_x_rtl
+	python3 scripts/check_reset_x.py --log $(CHECKS)/reset_x_rtl/sim.log --result $(CHECKS)/reset_x_rtl/result.txt \
+	    --key reset_unknown_outputs --figures $(FIGURES)
+
+check-reset-x-netlist: $(NETLIST)
+	NETLIST=$(NETLIST) $(RESET_SIM) netlist $(CHECKS)/reset_x_netlist
+	python3 scripts/check_reset_x.py --log $(CHECKS)/reset_x_netlist/sim.log \
+	    --result $(CHECKS)/reset_x_netlist/result.txt --key reset_unknown_outputs_netlist --figures $(FIGURES)
+
+check-gating: $(ROUTED_DEF)
+	python3 scripts/check_clock_gating.py --netlist $(NETLIST) --def $(ROUTED_DEF) --lefs $(PLATFORM_LEFS) \
+	    --figures $(FIGURES)
+
+check-cells: $(ROUTED_DEF)
+	python3 scripts/check_cells.py --def $(ROUTED_DEF) --netlist $(NETLIST) --lefs $(PLATFORM_LEFS) --figures $(FIGURES)
+
+check-straps: $(ROUTED_DEF)
+	python3 scripts/check_straps.py --def $(ROUTED_DEF) --lefs $(PLATFORM_DIR)/tech7.lef --figures $(FIGURES)
+
+check-gds:
+	$(or $(PYTHON_EXE),python3) scripts/check_gds_layers.py --gds $(GDS) --layer-map $(KIT_DIR)/KLayout/asap7.lyt \
+	    --figures $(FIGURES)
+
+check-idle-power: $(ROUTED_DEF)
+	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
+	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(THREADS)
+
+# TYPICAL CORNER
+foreach library [corner_libraries TT] {
+    read_liberty $library
+}
+
+# DESIGN
+read_db $::env(POWER_DB)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+# PARASITICS
+# A routed database is extracted with the kit's rules. A placed one gets
+# estimates from placement, and its clocks have no tree yet.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    puts "parasitics extracted"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics placement"
+}
+
+# ACTIVITY OF ONE WINDOW
+read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
+report_activity_annotation
+report_power

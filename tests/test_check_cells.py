@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+import json
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.path.join(ROOT, "build", "flow", "platform")
+LEFS = [os.path.join(PLATFORM, lef) for lef in ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
+CASE = os.path.join(ROOT, "tests", "cases", "cells_bad")
+
+
+def run(def_file, figures):
+    return subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "check_cells.py"), "--def", def_file,
+         "--netlist", os.path.join(CASE, "synth.v"), "--lefs", *LEFS, "--figures", figures],
+        capture_output=True, text=True)
+
+
+class CheckCells(unittest.TestCase):
+    def test_bad_mix_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            figures = os.path.join(folder, "figures.json")
+            result = run(os.path.join(CASE, "placed.def"), figures)
+            self.assertEqual(result.returncode, 1, result.stdout)
+            self.assertIn("FAIL  SLVT share: 3 of 4 placed cells (75.0%", result.stdout)
+            self.assertIn("FAIL  starting utilization", result.stdout)
+            with open(figures) as handle:
+                self.assertEqual(json.load(handle)["slvt_share_pct"], 75.0)
+
+    def test_missing_def_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            figures = os.path.join(folder, "figures.json")
+            result = run(os.path.join(CASE, "absent.def"), figures)
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("could not run", result.stdout)
+            with open(figures) as handle:
+                self.assertIsNone(json.load(handle)["slvt_share_pct"])
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE = os.path.join(ROOT, "tests", "cases", "idle_power_bad")
+
+
+def run(work, figures):
+    return subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "check_idle_power.py"), "--work", work, "--figures", figures],
+        capture_output=True, text=True)
+
+
+class CheckIdlePower(unittest.TestCase):
+    def test_high_idle_power_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            figures = os.path.join(folder, "figures.json")
+            result = run(CASE, figures)
+            self.assertEqual(result.returncode, 1, result.stdout)
+            self.assertIn("FAIL  idle power: 4.000 mW idle over 10.000 mW at full load, 40.0%", result.stdout)
+            self.assertIn("PASS  idle window", result.stdout)
+            with open(figures) as handle:
+                self.assertEqual(json.load(handle)["idle_power_pct"], 40.0)
+
+    def test_run_that_stops_early_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            work = os.path.join(folder, "work")
+            shutil.copytree(CASE, work)
+            with open(os.path.join(work, "result.txt"), "w") as handle:
+                handle.write("window full timeout 20359.990\nwindow idle finish 50000.000\n")
+            result = run(work, os.path.join(folder, "figures.json"))
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("FAIL  idle window: 108007.070 to 112076.707 ns, the netlist run ended by finish", result.stdout)
+
+    def test_missing_power_report_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            work = os.path.join(folder, "work")
+            shutil.copytree(CASE, work)
+            os.remove(os.path.join(work, "idle_power.log"))
+            figures = os.path.join(folder, "figures.json")
+            result = run(work, figures)
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("could not run", result.stdout)
+            with open(figures) as handle:
+                self.assertIsNone(json.load(handle)["idle_power_pct"])
+
+
+if __name__ == "__main__":
+    unittest.main()
