@@ -28,7 +28,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence scan-shift check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -133,6 +133,9 @@ test-floorplan: $(PLATFORM_FILES)
 equivalence: $(NETLIST)
 	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) 2>&1 | tee $(BUILD)/equivalence.log
 
+equivalence-routed: $(BUILD)/final.def
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) $(BUILD)/6_route.odb 2>&1 | tee $(BUILD)/equivalence_routed.log
+
 scan-shift: $(BUILD)/4_place.def
 	$(SCAN_SHIFT) $(BUILD)
 
@@ -169,7 +172,7 @@ ci-flow:
 ci-early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
 
-ci-equivalence: equivalence
+ci-equivalence: equivalence-routed
 
 ci-floorplan: check-floorplan
 
@@ -252,3 +255,21 @@ check-gds:
 check-idle-power: $(ROUTED_DEF)
 	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
 	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)
+
+# SIGN-OFF
+# The whole sign-off run on the routed layout and GDS, then the project's own
+# checks. Every step runs, and the target fails at the end if any step did.
+SIGNOFF_STEPS := signoff-run checks scan-shift equivalence-routed
+
+signoff: gds
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	count=$(words $(SIGNOFF_STEPS)); bad=$$(echo $$failed | wc -w); \
+	echo "signoff: $$((count - bad)) passed, $$bad failed"; \
+	test -z "$$failed" || { echo "failed steps:$$failed"; exit 1; }
+
+signoff-run: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/prs_engine.toml -j 4 --out build/signoff/full 2>&1 | tee build/signoff_full.log
