@@ -1499,8 +1499,9 @@ core. The macros take 17,087.8 um2 (eight 16.72 x 84 um store banks, eight
 gives 11,539.5 um2 of cells, so the core needs 49,478 um2. The core sits eight
 rows (2.16 um) inside the die, which gives a die of 277.83 x 185.22 um and a core
 of 273.51 x 180.90 um (run lanes-2). The short side runs north to south, the
-direction of M7. The floorplan script computes the outline from the netlist
-until RTL freeze, when it is fixed.
+direction of M7. The outline was fixed at RTL freeze, from the synthesized
+area of the frozen RTL (commit 88a1a47), as 670 rows of 5,065 sites, and the
+floorplan script now takes those counts from the settings.
 
 Macros
 ~~~~~~

@@ -2,8 +2,8 @@ set previous 1_setup
 source $::env(FLOW_DIR)/open.tcl
 
 # OUTLINE
-# Utilization counts the synthesized cells and the macros over the core, so the
-# outline follows the netlist until it is frozen.
+# Rows and sites are frozen in the settings. Utilization counts the synthesized
+# cells and the macros over the core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,7 +15,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 
 foreach library [[ord::get_db] getLibs] {
     set site_master [$library findSite $site]
@@ -24,14 +23,7 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set margin [expr {$core_margin_rows * $row_height}]
-
-# The die keeps the aspect ratio and the core sits inside it by the margin, so
-# (aspect * height - 2 margin) (height - 2 margin) is the core's area.
-set sum [expr {2.0 * $margin * ($aspect_ratio + 1.0)}]
-set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect_ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect_ratio)}]
-set core_rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($aspect_ratio * ($core_height + 2.0 * $margin) / $site_width - 2.0 * $margin / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]

@@ -32,9 +32,14 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze: 11,539.5 um2 of synthesized cells and
+# 17,087.8 um2 of macros at 58% of the core, in a 1.5:1 die with eight rows of
+# margin all round.
 set aspect_ratio 1.5
 set start_utilization 0.58
 set core_margin_rows 8
+set core_rows 670
+set core_sites 5065
 set store_channel 10.0
 set profile_channel 10.0
 set macro_halo 1.0
