@@ -19,15 +19,15 @@ else
     mkdir -p "$work/in"
 
     # ROUTED NETLIST
-    # Fill, taps and decaps carry no logic and are left out. The stitched
-    # chains drive scan_out, which the RTL ties low, so the port is taken off
+    # The taps have no timing library cell, and the checker drops them. The
+    # stitched chains drive scan_out, which the RTL ties low, so the port is taken off
     # the reference and turned into a wire in the netlist.
     cat > "$work/write_netlist.tcl" <<SCRIPT
 foreach library {$libraries} {
     read_liberty \$library
 }
 read_db $(realpath "$database")
-write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $work/layout.v
+write_verilog $work/layout.v
 SCRIPT
     laypnr -threads "$THREADS" -no_splash -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
     python3 - "$work/layout.v" "$work/in/net.v" <<'SCRIPT'
