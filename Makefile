@@ -28,7 +28,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run handoff check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -161,7 +161,7 @@ ci-tests: tech
 	python3 -m pytest -q tests/
 
 ci-bench:
-	$(SIGNOFF) run signoff/prs_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	$(SIGNOFF) run signoff/prs_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 ci-flow:
 	$(MAKE) place route_trial
@@ -256,10 +256,27 @@ check-idle-power: $(ROUTED_DEF)
 	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
 	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)
 
+# HAND-OFF VIEWS
+# Timing models at SS and FF, each from a session of its own, the LEF abstract
+# and netlist of the routed database, and copies of the GDS, SPEF and SDC.
+INPUTS_handoff = $(LAYOUT_SCRIPTS) flow/handoff.tcl $(BUILD)/final.def $(BUILD)/final.gds constraints/shift.sdc
+handoff: $(BUILD)/handoff/done
+$(BUILD)/handoff/done: $(STAMPS)/handoff.sum
+	mkdir -p $(@D)
+	for corner in slow fast views; do \
+	    HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(@D)/prs_engine.gds
+	cp $(BUILD)/6_route.spef $(@D)/prs_engine.spef
+	cp $(SDC_FILE) $(@D)/prs_engine_func.sdc
+	cp constraints/shift.sdc $(@D)/prs_engine_shift.sdc
+	touch $@
+$(STAMPS)/handoff.sum: $(INPUTS_handoff)
+
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run checks scan-shift equivalence-routed
+SIGNOFF_STEPS := signoff-run checks scan-shift equivalence-routed handoff
 
 signoff: gds
 	@failed=""; \
