@@ -4,6 +4,7 @@ module prs_config
 (
   input  logic                clk,
   input  logic                half_rst,
+  input  logic                scan_en,
 
   input  logic                cmd_toggle,
   output logic                cmd_taken_toggle,
@@ -46,6 +47,10 @@ module prs_config
   logic [31:0] read_data;
   logic       count_report;
   logic       count_slip;
+  logic       registers_enable;
+  logic       registers_clk;
+  logic       queue_enable;
+  logic       queue_clk;
 
   // COMMAND HANDSHAKE
   // A full queue stops every command, which holds the parser until a packet leaves.
@@ -61,8 +66,28 @@ module prs_config
     end
   end
 
-  config_registers u_registers (
+  // REGISTER CLOCK GATES
+  // Synthesis leaves these enables ungated, and the configuration registers
+  // and the queue would otherwise be clocked at half rate between occasions.
+  assign registers_enable = write || count_report || count_slip || half_rst;
+  assign queue_enable = push || pop || half_rst;
+
+  clock_gate u_registers_gate (
     .clk,
+    .enable      (registers_enable),
+    .test_enable (scan_en),
+    .gated_clk   (registers_clk)
+  );
+
+  clock_gate u_queue_gate (
+    .clk,
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  config_registers u_registers (
+    .clk           (registers_clk),
     .half_rst,
     .write,
     .write_addr    (cmd.addr),
@@ -81,7 +106,7 @@ module prs_config
   report_queue #(
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk,
+    .clk           (queue_clk),
     .half_rst,
     .push,
     .push_cmd      (cmd),

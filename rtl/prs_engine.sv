@@ -269,6 +269,7 @@ module prs_engine
   prs_config u_config (
     .clk             (half_clk),
     .half_rst,
+    .scan_en,
     .cmd_toggle,
     .cmd_taken_toggle,
     .cmd,
