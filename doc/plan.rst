@@ -305,6 +305,13 @@ otherwise never see the reset. The ingress gate is also open while
 ``fe_rst_core`` is high, since a parser waiting in mid-packet with no beat in
 the FIFO has its request low and must still be reset.
 
+Inside ``u_config`` two more gates sit on ``half_clk``. ``u_registers_gate``
+clocks the configuration registers and counters, enabled by a write, a report
+or slip count, or ``half_rst``. ``u_queue_gate`` clocks the report queue,
+enabled by a push, a pop or ``half_rst``. Synthesis inferred no gates for these
+enables, and without them about 2,200 flops ran at half rate between
+occasions.
+
 Reset signals
 ~~~~~~~~~~~~~
 
