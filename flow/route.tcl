@@ -61,10 +61,17 @@ set violations [detailed_route_num_drvs]
 set detailed_end [clock seconds]
 puts "router_violations $violations"
 
+# FILL
+# Every gap left in the rows is filled, or the n-well of a row breaks between
+# taps. The fillers carry nothing but the M1 rails, so the routes stand.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # The database and DEF are written before extraction, which drops the router's
 # patches.
 write_db $result_dir/6_route.odb
-write_def $result_dir/final.def
+write_def $result_dir/6_route.def
 
 # SLACK ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
