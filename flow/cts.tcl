@@ -74,6 +74,41 @@ set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $report_dir/5_cts_tree.txt
 
+# SHIFT-MODE BALANCE
+# One scan clock drives both clock ports in shift mode, and the fe_clk tree,
+# with under 200 registers, is far shorter than the core_clk tree. Its flops
+# would launch into the FIFO's core-side synchronizers before those capture, so
+# buffers at the fe_clk port delay that tree to the core_clk registers' mean
+# arrival at SS. In the functional mode fe_clk is asynchronous to the core, and
+# its port budgets count from its own mean arrival once the SDC is read again.
+proc register_mean {clock corner} {
+    set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    set step [expr {max(1, [llength $pins] / 200)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set latency [clock_arrival [lindex $pins $index] $corner $clock]
+        if {$latency ne ""} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set fe_port_net [[[$block findBTerm fe_clk] getNet] getName]
+set delay_buffers 0
+while {[register_mean core_clk slow] - [register_mean fe_clk slow] > $clock_balance_tolerance} {
+    insert_buffer -net [get_nets $fe_port_net] -buffer_cell $clock_delay_buffer \
+        -buffer_name fe_clk_delay_$delay_buffers -net_name fe_clk_delay_$delay_buffers
+    incr delay_buffers
+    estimate_parasitics -placement
+}
+puts [format "Shift-mode balance: %d buffers at fe_clk, register means %.1f ps (core_clk) and %.1f ps (fe_clk) at SS" \
+    $delay_buffers [register_mean core_clk slow] [register_mean fe_clk slow]]
+
 # PORT BUDGETS
 # The ingress budgets count from the mean arrival of the tree that is now
 # built, so the constraints are read again.
