@@ -124,8 +124,8 @@ check-flow: $(BUILD)/4_place.def
 	    --logs $(BUILD)/1_setup.log $(BUILD)/2_floorplan.log $(BUILD)/3_power_grid.log $(BUILD)/4_place.log
 
 check-route: $(BUILD)/final.def
-	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 6_route --hold --routed \
-	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log
+	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 7_eco --hold --routed \
+	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log $(BUILD)/7_eco.log $(BUILD)/7_eco_report.log
 
 test-floorplan: $(PLATFORM_FILES)
 	python3 tests/test_check_floorplan.py
@@ -134,7 +134,7 @@ equivalence: $(NETLIST)
 	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) 2>&1 | tee $(BUILD)/equivalence.log
 
 equivalence-routed: $(BUILD)/final.def
-	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) $(BUILD)/6_route.odb 2>&1 | tee $(BUILD)/equivalence_routed.log
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) $(BUILD)/7_eco.odb 2>&1 | tee $(BUILD)/equivalence_routed.log
 
 scan-shift: $(BUILD)/4_place.def
 	$(SCAN_SHIFT) $(BUILD)
@@ -166,7 +166,7 @@ ci-bench:
 ci-flow:
 	$(MAKE) place route_trial
 	$(MAKE) check-flow
-	$(MAKE) route gds
+	$(MAKE) route eco gds
 	$(MAKE) check-route
 
 ci-early: $(BUILD)/4_place.def
@@ -180,7 +180,7 @@ clean:
 	rm -rf $(BUILD)
 
 # CLOCK TREE AND ROUTING
-.PHONY: cts route
+.PHONY: cts route eco
 INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
 INPUTS_route = $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/5_cts.odb
 
@@ -188,11 +188,21 @@ cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
-route: $(BUILD)/final.def
-$(BUILD)/final.def: $(STAMPS)/route.sum
+route: $(BUILD)/6_route.odb
+$(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
-$(foreach stage,cts route,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
+# ECO
+# Hold repair under the shift constraints on the routed database, then the
+# functional report of the result.
+INPUTS_eco = $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/eco.tcl flow/eco_report.tcl flow/report.tcl \
+    flow/clock_report.tcl flow/checks.tcl $(BUILD)/6_route.odb
+eco: $(BUILD)/final.def
+$(BUILD)/final.def: $(STAMPS)/eco.sum
+	SDC_FILE=constraints/shift.sdc $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+	$(LAYOUT) flow/eco_report.tcl 2>&1 | tee $(BUILD)/7_eco_report.log
+
+$(foreach stage,cts route eco,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
 
 # GDS
 # The routed DEF is merged with the cells' layouts on the seven-layer layer map.
@@ -212,7 +222,7 @@ $(STAMPS)/gds.sum: $(INPUTS_gds)
 include tools/checks.mk
 CHECKS ?= build/checks
 FIGURES := $(CHECKS)/figures.json
-ROUTED_DB = $(BUILD)/6_route.odb
+ROUTED_DB = $(BUILD)/7_eco.odb
 ROUTED_DEF = $(BUILD)/final.def
 GDS ?= $(BUILD)/final.gds
 CHECK_STEPS := check-reset-x check-reset-x-netlist check-gating check-cells check-straps check-gds check-idle-power
@@ -267,7 +277,7 @@ $(BUILD)/handoff/done: $(STAMPS)/handoff.sum
 	    HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
 	done
 	cp $(BUILD)/final.gds $(@D)/prs_engine.gds
-	cp $(BUILD)/6_route.spef $(@D)/prs_engine.spef
+	cp $(BUILD)/7_eco.spef $(@D)/prs_engine.spef
 	cp $(SDC_FILE) $(@D)/prs_engine_func.sdc
 	cp constraints/shift.sdc $(@D)/prs_engine_shift.sdc
 	touch $@

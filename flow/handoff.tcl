@@ -16,7 +16,7 @@ if {$corner eq "views"} {
 foreach library $libraries {
     read_liberty $library
 }
-read_db $result_dir/6_route.odb
+read_db $result_dir/7_eco.odb
 
 # VIEWS
 if {$corner eq "views"} {
@@ -40,7 +40,7 @@ close $source
 close $target
 read_sdc $model_sdc
 source $platform_dir/setRC.tcl
-read_spef $result_dir/6_route.spef
+read_spef $result_dir/7_eco.spef
 
 # TIMING MODEL
 write_timing_model -library_name prs_engine_$corner -cell_name prs_engine $handoff_dir/prs_engine_$corner.lib

@@ -48,6 +48,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # POWER GRID
 # Straps are given as pairs of VDD and VSS. A 0.544 um strap with its wide-metal
@@ -97,6 +98,11 @@ set clock_gated_units {u_ingress u_store u_ifft u_profile u_phase}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10 ;# ps
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+set eco_hold_buffers 12 ;# at one endpoint, most
+set eco_hold_endpoints 40
 set clock_max_skew 30
 set clock_max_slew 50
 set report_gate_inset 6.0 ;# um from the core's east edge to the divider gates
