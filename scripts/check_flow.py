@@ -58,14 +58,14 @@ def check(args):
     pending = read_pending(args.pending)
 
     # SLACK
-    # Setup is judged at the slow corner. Hold waits for the clock tree, since
-    # ideal clocks give it no meaning.
+    # Setup is judged at every corner that the summary gives. Hold waits for the
+    # clock tree, since ideal clocks give it no meaning.
     setups = [words for words in summary if words[0] == "setup" and len(words) >= 6]
     if not setups:
         raise Failed("the summary has no setup lines")
     for words in setups:
         clock, worst, total, count = words[1], float(words[3]), float(words[4]), int(words[5])
-        detail = f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {count} failing endpoints at the slow corner"
+        detail = f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {count} failing endpoints at the {words[2]} corner"
         if worst >= 0.0:
             judge(f"setup {clock}", True, detail)
             continue
@@ -74,20 +74,20 @@ def check(args):
               detail + (f", listed as pending: {reason}" if reason else ", not listed as pending"))
 
     # HOLD AND ROUTING
-    # Hold means something once the clock tree is built, so it is judged where the
-    # stage's summary gives it at the fast corner. Router violations are judged
-    # where the stage has routed.
-    holds = [words for words in summary if words[0] == "hold" and len(words) >= 6 and words[2] == "fast"]
+    # Hold means something once the clock tree is built, so it is judged then at
+    # every corner that the summary gives, which must include the fast one.
+    # Router violations are judged where the stage has routed.
+    holds = [words for words in summary if words[0] == "hold" and len(words) >= 6]
     for words in holds if args.hold else []:
         clock, worst, total, count = words[1], float(words[3]), float(words[4]), int(words[5])
-        detail = f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {count} failing endpoints at the fast corner"
+        detail = f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {count} failing endpoints at the {words[2]} corner"
         if worst >= 0.0:
             judge(f"hold {clock}", True, detail)
             continue
         reason = pending_reason(pending, args.name, "slack", f"hold/{args.mode}/*")
         judge(f"hold {clock}", reason is not None,
               detail + (f", listed as pending: {reason}" if reason else ", not listed as pending"))
-    if args.hold and not holds:
+    if args.hold and not any(words[2] == "fast" for words in holds):
         raise Failed("the summary has no hold lines at the fast corner")
     violations = [words for words in summary if words[0] == "router_violations"]
     if args.routed:
