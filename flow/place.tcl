@@ -36,6 +36,29 @@ foreach blockage $gap_blockages {
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port but the clock inputs gets a buffer of its own, after the scan
+# inputs have been joined to their chains. The buffer command leaves out the
+# forwarded rpt_clk, so it gets one here by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk fe_clk}} {
+        continue
+    }
+    set buffered 1
+    foreach term [$net getITerms] {
+        if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {!$buffered} {
+        set name port_[regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name $name -net_name $name
+        puts "Port [$port getName] buffered by hand"
+    }
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -98,6 +98,7 @@ set clock_gated_units {u_ingress u_store u_ifft u_profile u_phase}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10 ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L
