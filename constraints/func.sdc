@@ -84,8 +84,11 @@ set_output_delay -clock rpt_clk -max 740 $report_outputs
 set_output_delay -clock rpt_clk -min 0 $report_outputs
 
 # SCAN PORTS
-# The chains only shift in shift mode. In functional mode the scan ports are timed
-# with no outside delay, so that every endpoint keeps a constraint.
+# The chains only shift in shift mode, and in functional mode the scan ports are
+# static. They keep half the core period outside, as the report link does, so
+# that every path through them stays timed against a real budget.
 set scan_edge [at_mean_arrival core_clk]
-set_input_delay {*}$scan_edge 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_edge 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_edge -max 370 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_edge -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -min 0 [get_ports {scan_out[*]}]

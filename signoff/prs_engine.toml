@@ -20,13 +20,13 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # FUNCTIONAL-MODE SCAN PORTS
-# The chains shift only in shift mode, so in functional mode the scan ports have
-# no outside delay.
+# The chains shift only in shift mode, so in functional mode the scan ports are
+# static and keep half the core period outside.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
 
 # MODES
 [[mode]]
