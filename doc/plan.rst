@@ -545,6 +545,16 @@ In shift mode every clock gate is held open by its test enable, so
 ``half_clk`` and ``rpt_clk`` follow ``core_clk`` and the half-rate registers
 shift with the rest.
 
+In shift mode one clock reaches both trees, so the trees must arrive together.
+The fe_clk tree has under 200 registers and would reach them about 170 ps
+before the core_clk tree, and the FIFO pointers' synchronizers and
+``ing_ready`` would then miss hold. The clock tree stage therefore delays the
+fe_clk tree at its port by buffers, to within 10 ps of the core_clk
+registers' mean arrival at SS. A few endpoints that still miss hold in shift
+mode after routing get delay buffers in the ECO stage. In functional mode
+fe_clk is asynchronous, and its port budgets count from its own mean arrival,
+so the added latency costs nothing there.
+
 Ingress arithmetic
 ------------------
 
@@ -1535,6 +1545,9 @@ Pins
 Ingress pins are on the west edge, the report link (with ``rpt_clk``) on the
 east edge, and clocks, resets and scan on the south edge. Each edge keeps its
 pins clear of the macros that are flush with it.
+
+Every port but the two clock inputs has a buffer of its own beside its pin,
+the forwarded ``rpt_clk`` and the scan ports included.
 
 Power grid
 ----------
