@@ -83,5 +83,24 @@ proc write_checks {stage} {
             puts $channel "grid $net_name connected"
         }
     }
+
+    # SIGNAL WIRES
+    # Once the design is routed, a signal net with two or more pins and no
+    # wire is unrouted.
+    set routed 0
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        } else {
+            incr routed
+        }
+    }
+    puts $channel "routed_nets $routed"
+    foreach name $unrouted {
+        puts $channel "unrouted_net $name"
+    }
     close $channel
 }

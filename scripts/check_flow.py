@@ -97,6 +97,13 @@ def check(args):
         reason = None if count == 0 else pending_reason(pending, args.name, "routing", "*")
         judge("router violations", count == 0 or reason is not None,
               f"{count} violations" + (f", listed as pending: {reason}" if reason else ""))
+        routed = [words for words in facts if words[0] == "routed_nets"]
+        if not routed:
+            raise Failed("the check list has no routed_nets line")
+        unrouted = [words[1] for words in facts if words[0] == "unrouted_net"]
+        judge("routed nets", not unrouted and int(routed[0][1]) > 0,
+              f"{len(unrouted)} of {int(routed[0][1]) + len(unrouted)} signal nets without a wire"
+              + (f", such as {unrouted[0]}" if unrouted else ""))
 
     # CONSTRAINTS
     clock_ports = {words[2] for words in facts if words[0] == "clock_port"}

@@ -39,7 +39,7 @@ class CheckFlow(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL  setup core_clk: WNS -20.0 ps", result.stdout)
 
-    def test_routed_stage_fails_on_hold_and_violations(self):
+    def test_routed_stage_fails_on_hold_violations_and_open_nets(self):
         folder = os.path.join(CASES, "bad_route")
         result = subprocess.run(
             [sys.executable, SCRIPT, "--reports", folder, "--stage", "6_route", "--hold", "--routed",
@@ -49,6 +49,7 @@ class CheckFlow(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("FAIL  hold core_clk: WNS -6.5 ps", result.stdout)
         self.assertIn("FAIL  router violations: 3 violations", result.stdout)
+        self.assertIn("FAIL  routed nets: 1 of 1201 signal nets without a wire", result.stdout)
         self.assertIn("PASS  setup core_clk: WNS 12.0 ps", result.stdout)
 
     def test_missing_report_fails(self):
