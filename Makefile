@@ -28,7 +28,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run handoff check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run handoff ir-estimate check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -266,6 +266,13 @@ check-idle-power: $(ROUTED_DEF)
 	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
 	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)
 
+# IR ESTIMATE
+# The routed layout's static drop with the requirements' macro power, which
+# stands in for sign-off's ir check while that check adds the stated power to
+# the macros' Liberty power.
+ir-estimate: $(BUILD)/final.def
+	$(LAYOUT) flow/ir_estimate.tcl 2>&1 | tee $(BUILD)/7_eco_ir.log
+
 # HAND-OFF VIEWS
 # Timing models at SS and FF, each from a session of its own, the LEF abstract
 # and netlist of the routed database, and copies of the GDS, SPEF and SDC.
@@ -286,7 +293,7 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run checks scan-shift equivalence-routed handoff
+SIGNOFF_STEPS := signoff-run checks ir-estimate scan-shift equivalence-routed handoff
 
 signoff: gds
 	@failed=""; \

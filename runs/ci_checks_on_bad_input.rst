@@ -32,3 +32,21 @@ tool's lines are in the log excerpts of the tools notes).
 The same job on the unchanged netlist passed in 1 minute 23 seconds. A first
 mutant, an AND2 turned into an OR2 deep inside the netlist, was stopped after
 ten minutes without an answer, so the job's time limit (30 minutes) matters.
+
+IR estimate of the routed layout
+--------------------------------
+
+``make ir-estimate`` on the ECO stage of the RTL at 3277db4 with its place
+and route settings gave VDD 2.45% and VSS 2.12% and passed. A copy of the
+script with 60 mW of cell power in place of 24.4 mW stopped with::
+
+    Error: ir_estimate.tcl, 33 IR drop over the limit of 3.0%: VDD 4.19%, VSS 3.66%
+
+Routed nets
+-----------
+
+The flow gate's routed stage reads a ``routed_nets`` count and one
+``unrouted_net`` line for each signal net without a wire. The bad case in
+``tests/cases/flow_gate/bad_route`` lists one and fails with
+``FAIL  routed nets: 1 of 1201 signal nets without a wire``; the ECO stage of
+the same build gave 0 of 97,296.
