@@ -28,7 +28,7 @@ export PLATFORM_DIR
 export RESULT_DIR := $(BUILD)
 export SDC_FILE
 
-.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run handoff ir-estimate check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
+.PHONY: all tech synth setup floorplan power_grid place route_trial gds check-route early equivalence equivalence-routed scan-shift signoff signoff-run handoff ir-estimate picture check-floorplan check-flow ci ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan test test-tech test-floorplan clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -265,6 +265,11 @@ check-gds:
 check-idle-power: $(ROUTED_DEF)
 	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
 	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)
+
+# PICTURE OF THE ROUTED LAYOUT
+picture: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
+	LEFS="$(PLATFORM_LEFS)" $(PICTURE) flow/picture_final.tcl 2>&1 | tee $(BUILD)/7_picture.log
 
 # IR ESTIMATE
 # The routed layout's static drop with the requirements' macro power, which
