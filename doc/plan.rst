@@ -1628,3 +1628,17 @@ Verification
 * Sign-off runs the bench on the RTL, its coverage and its mutants. Gate-level
   simulation, equivalence, crossings and the layout checks follow the routed
   design.
+
+Two of sign-off's 30 mutants survive the bench (CI run ci-1), and we found no
+test that can catch them at the ports:
+
+* ``rtl/phase_tracker.sv:43``, ``core_rst`` stuck at 0 as the select of the
+  rate register's reset value. The register still loads on every reset cycle,
+  and from the second one on its input is 0, because the tracker pipeline is
+  then in reset too. Only a reset of one core cycle would leave a stale rate,
+  and the interface specification requires at least 8 ``fe_clk`` cycles. A
+  direct copy of the fault, with the rate's reset removed, fails the bench's
+  ``core_reset`` run at the read-back of stream 0's rate.
+* ``rtl/prs_fifo.sv:129``, the FIFO macro's read enable stuck at 1. The macro
+  is then read on every core cycle, but its output is taken only when a read
+  was issued, so the fault costs power and changes no port.
