@@ -21,3 +21,4 @@ route-r1,1f14e35+,detailed route,29.0,0,7.4,8.0,0,0,14383.4,101412,setup and hol
 scan-1,f5fa319+,trial route,42.5,0,-12.5,13.2,61362,,13669.6,95055,16 scan chains stitched after global placement with 1 lockup latch; placed HPWL +2.2%; check-flow fails on 32 unconstrained scan endpoints of the functional mode
 power-r1,3277db4,detailed route,16.6,0,5.9,,0,0,14786.5,103379,config unit register and queue gates; idle cell power 21.4% to 6.8% of full load (estimate)
 signoff-r1,88a1a47,sign-off (stopped in drc),met (func),0,-100.0 (shift),,0,0,14593.9,103022,first whole run; lvs wells, shift-mode hold, port buffers, scan port budgets and IR drop failed
+final-1,dba7fff,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,RTL 3277db4; port buffers, fe_clk shift balance (6 buffers), fill, 16 shift-mode hold ECO buffers; every clock met at SS and FF; 7 min 9 s to GDS on 8 threads
