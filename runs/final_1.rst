@@ -14,9 +14,10 @@ What changed since route-r1
 * The fe_clk tree is delayed at its port by 6 buffers to the core_clk
   registers' mean arrival at SS (278.1 and 270.3 ps), for shift mode.
 * Every gap in the rows is filled after detailed routing (550,151 fillers).
-* The ECO stage put 16 delay buffers at 13 endpoints that still missed hold in
-  shift mode (the FIFO's write-pointer synchronizers, the port-closing
-  synchronizer and scan inputs of the first flops on the fe_clk side).
+* The ECO stage put 16 delay buffers at 8 endpoints that still missed hold in
+  shift mode: six inputs of the FIFO's write-pointer synchronizer and the scan
+  inputs of two flops (``u_fifo.beat_data_q[15]`` and the first stage of
+  ``u_clocks.u_core_port_fe_sync``).
 
 Figures
 -------
