@@ -162,3 +162,30 @@ Second review
        least 8 ``fe_clk`` cycles; the port can only be closed from the
        front-end side.
      - bench run ``test=short_reset`` at that minimum
+   * - S8
+     - Found by the first whole sign-off run: in shift mode one scan clock
+       drives both trees, and the fe_clk tree of 170 registers reached them
+       174 ps before the core_clk tree, so the FIFO pointer synchronizers and
+       ``ing_ready`` missed hold by up to 100 ps.
+     - high
+     - The clock tree stage delays the fe_clk tree at its port to the core_clk
+       registers' mean arrival; an ECO stage buffers what still misses.
+     - sign-off slack items ``hold/shift/*`` (run signoff-r2)
+   * - S9
+     - Found by the idle-power check: synthesis left the configuration
+       registers and the report queue ungated, so 2,241 flops ran at half
+       rate between occasions and idle cell power was 21.4% of full load.
+     - high
+     - Two clock gates of their own in ``u_config``.
+     - ``make check-idle-power`` (6.8%, run final-1), ``make check-gating``
+   * - S10
+     - Found by the four-state reset run of the netlist: the divider has no
+       reset, so at power-up the half-rate registers, ``rpt_valid`` among
+       them, stay unknown in simulation until the divider's clear after
+       ``core_rst_n`` rises, although the interface specification has
+       ``rpt_valid`` low from the 35th core cycle of a core reset.
+     - low
+     - None yet. In silicon the phase toggles from any start value, so the
+       half-rate registers see their reset; the simulation cannot show it.
+       Listed in ``signoff/pending``.
+     - ``make check-reset-x-netlist`` (fails)
