@@ -31,15 +31,21 @@ proc report_stage {stage} {
 
     # SLACK
     # Setup is judged at the slow corner. Hold is shown at the fast corner, but
-    # with ideal clocks it means little before the tree is built.
+    # with ideal clocks it means little before the tree is built. Paths under
+    # set_max_delay, the crossings and the ports timed into another clock's
+    # registers, form a group of their own, shown as max_delay.
+    set groups {}
     foreach clock [all_clocks] {
-        set name [get_name $clock]
-        lassign [slack_summary $name slow max] worst total count units
+        lappend groups [get_name $clock] [get_name $clock]
+    }
+    lappend groups max_delay "path delay"
+    foreach {name group} $groups {
+        lassign [slack_summary $group slow max] worst total count units
         lappend lines [format "setup %s slow %.1f %.1f %d %s" $name $worst $total $count [join [dict keys $units] ,]]
         dict for {unit failing} $units {
             lappend lines [format "setup_unit %s %s %d" $name $unit $failing]
         }
-        lassign [slack_summary $name fast min] worst total count units
+        lassign [slack_summary $group fast min] worst total count units
         lappend lines [format "hold %s fast %.1f %.1f %d" $name $worst $total $count]
     }
 

@@ -22,3 +22,4 @@ scan-1,f5fa319+,trial route,42.5,0,-12.5,13.2,61362,,13669.6,95055,16 scan chain
 power-r1,3277db4,detailed route,16.6,0,5.9,,0,0,14786.5,103379,config unit register and queue gates; idle cell power 21.4% to 6.8% of full load (estimate)
 signoff-r1,88a1a47,sign-off (stopped in drc),met (func),0,-100.0 (shift),,0,0,14593.9,103022,first whole run; lvs wells, shift-mode hold, port buffers, scan port budgets and IR drop failed
 final-1,dba7fff,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,RTL 3277db4; port buffers, fe_clk shift balance (6 buffers), fill, 16 shift-mode hold ECO buffers; every clock met at SS and FF; 7 min 9 s to GDS on 8 threads
+fix-1,37ddc7a+,ECO after detailed route,30.9 (max_delay -21.4),-24.0,6.1,,0,0,,104087,functional scan port budget 0.30 ns in place of 0.37 ns; the new placement needed 31 shift-mode hold buffers and the two scan inputs into fe_clk flops missed by 21.4 ps; rejected
