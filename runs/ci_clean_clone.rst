@@ -64,3 +64,39 @@ the machine's environment less HOME, and passed every step::
 It took 16 min 40 s, with the scan and clock-tree work of other runs beside it
 on the machine. The lock check reads N/A in a clone that has no locked
 specification beside it; CI has one.
+
+Since the flow routes in CI, a clone runs it through detailed routing, the
+ECO stage and the GDS, gates the routed stage, and proves the routed netlist
+equal to the RTL. Two clones ran with the machine's environment less HOME,
+each beside a whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+     - time
+   * - ci-2
+     - 37ddc7a
+     - ``ci: 6 passed, 0 failed``
+     - 25 min 14 s
+   * - ci-3
+     - 152040c
+     - ``ci: 6 passed, 0 failed``
+     - 25 min 56 s
+
+From ci-3::
+
+    PASS  bench        15 of 15 items passed, 56 s
+    PASS  coverage     3 of 3 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 449 s
+    PASS  setup max_delay: WNS -9.5 ps, TNS -17.6 ps, 2 failing endpoints at the slow corner, listed as pending: ...
+    42 passed, 0 failed                                  (routed stage gate)
+    PASS  sdc          21 of 21 items passed, 429 s     (early, on the placed DEF)
+    Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 559040 in the candidate
+    65 passed, 0 failed                                  (floorplan and scan check)
+
+Its routed DEF has the same checksum as that of run final-1, so CI rebuilds
+the layout that sign-off judged. Mutants took 449 s of the time; the flow to
+GDS about 9 minutes.

@@ -24,3 +24,5 @@ signoff-r1,88a1a47,sign-off (stopped in drc),met (func),0,-100.0 (shift),,0,0,14
 final-1,dba7fff,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,RTL 3277db4; port buffers, fe_clk shift balance (6 buffers), fill, 16 shift-mode hold ECO buffers; every clock met at SS and FF; 7 min 9 s to GDS on 8 threads
 fix-1,37ddc7a+,ECO after detailed route,30.9 (max_delay -21.4),-24.0,6.1,,0,0,,104087,functional scan port budget 0.30 ns in place of 0.37 ns; the new placement needed 31 shift-mode hold buffers and the two scan inputs into fe_clk flops missed by 21.4 ps; rejected
 signoff-r2,dba7fff,sign-off (stopped in drc),-12.1 (func max_delay),-23.8,met,,0,,14607.4,102663,on final-1; all signoff-r1 failures gone; setup/func/SS fails at 2 scan inputs into fe_clk flops; stopped after 72 min with drc at 20 of 107 windows
+ci-2,37ddc7a,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; 25 min 14 s beside a whole sign-off run
+ci-3,152040c,ECO after detailed route,28.8 (max_delay -9.5 listed),0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; routed DEF equal to final-1; 25 min 56 s beside a whole sign-off run
