@@ -26,3 +26,4 @@ fix-1,37ddc7a+,ECO after detailed route,30.9 (max_delay -21.4),-24.0,6.1,,0,0,,1
 signoff-r2,dba7fff,sign-off (stopped in drc),-12.1 (func max_delay),-23.8,met,,0,,14607.4,102663,on final-1; all signoff-r1 failures gone; setup/func/SS fails at 2 scan inputs into fe_clk flops; stopped after 72 min with drc at 20 of 107 windows
 ci-2,37ddc7a,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; 25 min 14 s beside a whole sign-off run
 ci-3,152040c,ECO after detailed route,28.8 (max_delay -9.5 listed),0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; routed DEF equal to final-1; 25 min 56 s beside a whole sign-off run
+signoff-r3,152040c,sign-off (whole),-12.1 (func max_delay),-23.8,0.1 (shift TT),,0,0,14348.2,102663,on final-1; SIGNOFF FAIL: gatesim final/test=streams timed out at 20 min; open: ir 3.63%/3.04%, slack (scan inputs), goals; drc and lvs pass; 78 min at -j 10

@@ -1,0 +1,20 @@
+name,figure,value
+prs_engine,bench_full_end_ns,20360
+prs_engine,bench_full_start_ns,2542.27
+prs_engine,bench_idle_end_ns,112077
+prs_engine,bench_idle_start_ns,108007
+prs_engine,bench_report_interval_cycles,28934
+prs_engine,bench_transform_cycles,26728
+prs_engine,cell_area_um2,14348.2
+prs_engine,core_area_um2,49478
+prs_engine,die_area_um2,51459.7
+prs_engine,excepted_endpoints,58
+prs_engine,exceptions,10
+prs_engine,hold_slack_ns,6.4e-05
+prs_engine,max_delays_ns,10.74
+prs_engine,period_ns,0.74
+prs_engine,power_mw,98.1447
+prs_engine,setup_slack_ns,-0.012056
+prs_engine,synth_cells,79394
+prs_engine,timed_endpoints,74308
+prs_engine,wire_length_um,947863
