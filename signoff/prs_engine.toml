@@ -1,5 +1,8 @@
 include = ["signoff/prs_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The bench's 1 ms stream run on the routed netlist, fill and all, needs more
+# than the 20 minutes that a gate-level run gets by default on a loaded machine.
+patience = 2
 
 [files]
 synth = "build/flow/synth/prs_engine.v"
