@@ -27,3 +27,4 @@ signoff-r2,dba7fff,sign-off (stopped in drc),-12.1 (func max_delay),-23.8,met,,0
 ci-2,37ddc7a,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; 25 min 14 s beside a whole sign-off run
 ci-3,152040c,ECO after detailed route,28.8 (max_delay -9.5 listed),0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; routed DEF equal to final-1; 25 min 56 s beside a whole sign-off run
 signoff-r3,152040c,sign-off (whole),-12.1 (func max_delay),-23.8,0.1 (shift TT),,0,0,14348.2,102663,on final-1; SIGNOFF FAIL: gatesim final/test=streams timed out at 20 min; open: ir 3.63%/3.04%, slack (scan inputs), goals; drc and lvs pass; 78 min at -j 10
+gatesim-r1,152040c+,sign-off (gatesim only),,,,,,,,,patience 2; 22 of 22 pass; the routed netlist's 1 ms stream run takes 30 to 31 min

@@ -89,3 +89,17 @@ Reading
   miss.
 * drc passed: every marker lies in a rule that stock blocks also break. lvs
   passed with every n-well tied now that the rows are filled.
+
+Run gatesim-r1
+--------------
+
+With ``patience = 2`` in the configuration, ``signoff run
+signoff/prs_engine.toml --only gatesim -j 12`` on the same layout passed::
+
+    PASS  gatesim      22 of 22 items passed, 3432 s
+
+The routed netlist's stream run reached ``$finish`` at 1 ms from all four
+starts, in 1,805 to 1,854 s of wall time (about 0.74 us of simulated time a
+second, against about 1.7 on the synthesized netlist). The gatesim failure
+of signoff-r3 was therefore the time limit. A whole run with the longer limit
+has not been made.
