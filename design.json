@@ -26,6 +26,7 @@
     "rtl/prs_store.sv",
     "rtl/report_formatter.sv",
     "rtl/report_queue.sv",
+    "rtl/reset_synchronizer.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/synchronizer.sv",

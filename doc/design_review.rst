@@ -111,7 +111,8 @@ Second review
        none is shorter than two; the half-rate reset is held over three
        half-rate edges.
      - assertion on the half-rate period in ``u_clocks``; bench run
-       ``test=core_reset``
+       ``test=core_reset``; ``rpt_clk`` periods in ``make check-reset-x`` and
+       ``make check-reset-x-netlist``
    * - S2
      - The phase removed by derotation was not returned to the tracker, so a
        stream advancing 10.2 cycles per occasion was booked as 10.0 without a
@@ -185,7 +186,12 @@ Second review
        ``core_rst_n`` rises, although the interface specification has
        ``rpt_valid`` low from the 35th core cycle of a core reset.
      - low
-     - None yet. In silicon the phase toggles from any start value, so the
-       half-rate registers see their reset; the simulation cannot show it.
-       Listed in ``signoff/pending``.
-     - ``make check-reset-x-netlist`` (fails)
+     - No logic can give the divider a known toggling phase while the port is
+       held low, so the report link no longer waits for a half-rate edge.
+       ``rpt_valid`` is cleared without a clock through a reset synchronizer
+       of ``core_rst_n`` and released while ``half_rst`` holds it low, and
+       ``rpt_data`` and ``rpt_last`` are masked with it. ``half_rst`` rises
+       with ``core_rst`` on a core edge, so it is known before the divider's
+       clear.
+     - ``make check-reset-x-netlist`` (``rpt_valid`` and ``rpt_last`` known
+       in every sample)

@@ -122,8 +122,9 @@ Ports
 
 A beat moves on a rising edge of its link's clock when valid and ready are both
 high. The sender must hold valid, data and last stable until the beat moves.
-While ``rpt_valid`` is low, ``rpt_data`` and ``rpt_last`` are 0. Every port is
-registered inside the block. ``rpt_ready`` is the one input that reaches logic
+While ``rpt_valid`` is low, ``rpt_data`` and ``rpt_last`` are 0. Every output
+comes from a register inside the block, except that ``rpt_data`` and
+``rpt_last`` pass one AND gate with ``rpt_valid``. ``rpt_ready`` is the one input that reaches logic
 before a register, because a sender on a valid/ready link must know on the same
 edge whether its beat moved. It drives only the load enables of the report
 link's output registers and the report unit's next-beat logic.
@@ -558,12 +559,19 @@ Entry and release
   edge on ``ing_ready`` is low. It rises again at most 20 ``fe_clk`` cycles
   after the last edge of either reset port.
 * The core and half-rate logic enter reset at most 35 ``core_clk`` cycles
-  after ``core_rst_n`` falls. ``rpt_valid`` is low from then until the core
-  reset ends, and a report packet that is being sent at that time ends
-  without ``rpt_last``.
+  after ``core_rst_n`` falls.
+* ``rpt_valid`` falls within one ``core_clk`` cycle after ``core_rst_n``
+  falls, with no clock edge, at power-up too. ``rpt_data`` and ``rpt_last``
+  are 0 whenever ``rpt_valid`` is low. The fall is asynchronous to
+  ``rpt_clk``, so a beat that is offered at that moment may or may not have
+  moved, and a report packet that is being sent ends without ``rpt_last``.
+  ``rpt_valid`` stays low until ``ing_ready`` has risen after the reset and a
+  new packet has been parsed.
 * ``rpt_clk`` keeps running at half rate through a core reset. Its period is
   never shorter than two ``core_clk`` cycles. The one period that ends within
-  six ``core_clk`` cycles after ``core_rst_n`` rises can last three.
+  six ``core_clk`` cycles after ``core_rst_n`` rises can last three. At
+  power-up its phase is set by that same period, so ``rpt_clk`` has a defined
+  phase only from six ``core_clk`` cycles after ``core_rst_n`` first rises.
 * After either reset the parser discards beats up to and including the first
   beat with ``ing_last``. The sender begins after every reset with a one-beat
   NULL packet, so the first real packet is never lost.

@@ -22,6 +22,7 @@ module prs_clocks (
 
   output logic core_rst,
   output logic half_rst,
+  output logic link_rst_n,
   output logic fe_rst,
   output logic fe_rst_core,
   output logic ing_hold
@@ -59,6 +60,15 @@ module prs_clocks (
   logic phase_enable;
 
   // RESET SYNCHRONIZERS
+  // u_link_reset_sync clears the report link's valid flag as soon as the port
+  // falls, with no clock edge, and releases it on a core edge while half_rst
+  // is still held.
+  reset_synchronizer u_link_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (link_rst_n)
+  );
+
   synchronizer u_core_port_sync (
     .clk      (core_clk),
     .rst      (1'b0),
@@ -133,15 +143,16 @@ module prs_clocks (
   end
 
   // HALF-RATE RESET
-  // Launched on the divider's enable, so it changes only at half_clk edges,
-  // and held for HALF_RESET_EDGES more edges after the core side leaves
-  // reset, whatever the front-end clock.
+  // Raised with core_rst on any core edge, and held for HALF_RESET_EDGES more
+  // half_clk edges after the core side leaves reset, whatever the front-end
+  // clock. It does not wait for the divider's enable, so at power-up it is
+  // known long before the divider is cleared.
   always_ff @(posedge core_clk) begin
-    if (divider_phase) begin
-      if (core_side_next) begin
-        half_rst <= 1'b1;
-        half_rst_count <= '0;
-      end else if (half_rst_count != 2'(HALF_RESET_EDGES - 1)) begin
+    if (core_side_next) begin
+      half_rst <= 1'b1;
+      half_rst_count <= '0;
+    end else if (divider_phase) begin
+      if (half_rst_count != 2'(HALF_RESET_EDGES - 1)) begin
         half_rst_count <= half_rst_count + 2'd1;
       end else begin
         half_rst <= 1'b0;

@@ -4,6 +4,7 @@ module prs_config
 (
   input  logic                clk,
   input  logic                half_rst,
+  input  logic                link_rst_n,
   input  logic                scan_en,
 
   input  logic                cmd_toggle,
@@ -124,6 +125,7 @@ module prs_config
   report_formatter u_formatter (
     .clk,
     .half_rst,
+    .link_rst_n,
     .empty,
     .head_measure,
     .head_aborted,

@@ -34,6 +34,7 @@ module prs_engine
   logic phase_clk;
   logic core_rst;
   logic half_rst;
+  logic link_rst_n;      // report link, cleared without a clock
   logic fe_rst;
   logic fe_rst_core;
   logic ing_hold;
@@ -125,6 +126,7 @@ module prs_engine
     .phase_clk,
     .core_rst,
     .half_rst,
+    .link_rst_n,
     .fe_rst,
     .fe_rst_core,
     .ing_hold
@@ -269,6 +271,7 @@ module prs_engine
   prs_config u_config (
     .clk             (half_clk),
     .half_rst,
+    .link_rst_n,
     .scan_en,
     .cmd_toggle,
     .cmd_taken_toggle,

@@ -33,6 +33,7 @@ module prs_fifo (
   logic [6:0]  used_next;
   logic [63:0] last_column_q;
   logic        ram_write;
+  logic        ram_write_clk;
 
   // READ SIDE
   logic                     read_rst;
@@ -43,6 +44,7 @@ module prs_fifo (
   logic                     fifo_empty;
   logic                     read_issue;
   logic                     ram_read;
+  logic                     ram_read_clk;
   logic [63:0]              ram_rdata;
   logic                     read_pending_q;     // ram_rdata holds a word
   logic                     read_last_q;
@@ -128,12 +130,29 @@ module prs_fifo (
   assign ram_write = beat_q & ~scan_en;
   assign ram_read = read_issue & ~scan_en;
 
+  // Each port of the macro is clocked only on an edge that writes or reads.
+  // The read port then holds its word until the next read, and that word is
+  // taken into the output queue on the edge after its read.
+  clock_gate u_write_gate (
+    .clk         (fe_clk),
+    .enable      (ram_write),
+    .test_enable (scan_en),
+    .gated_clk   (ram_write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (ram_read),
+    .test_enable (scan_en),
+    .gated_clk   (ram_read_clk)
+  );
+
   fifo_ram_64x64 u_ram (
-    .wr_clk  (fe_clk),
+    .wr_clk  (ram_write_clk),
     .wr_en   (ram_write),
     .wr_addr (wr_count_q[5:0]),
     .wr_data (beat_data_q),
-    .rd_clk  (core_clk),
+    .rd_clk  (ram_read_clk),
     .rd_en   (ram_read),
     .rd_addr (rd_count_q[5:0]),
     .rd_data (ram_rdata)

@@ -4,6 +4,7 @@ module report_formatter
 (
   input  logic        clk,
   input  logic        half_rst,
+  input  logic        link_rst_n,
 
   input  logic        empty,
   input  logic        head_measure,
@@ -42,6 +43,8 @@ module report_formatter
   logic [63:0] beat_data;
   logic        beat_last;
   logic [31:0] read_value;
+  logic [63:0] link_data_q;
+  logic        link_last_q;
 
   // HEAD OF THE QUEUE
   // A measurement token waits for its result; READs and aborted tokens go at once.
@@ -111,22 +114,31 @@ module report_formatter
   end
 
   // LINK REGISTERS
-  // Data and last are cleared with valid, since the link shows zeros between beats.
-  always_ff @(posedge clk) begin
-    if (half_rst) begin
+  // valid is cleared without a clock as soon as core_rst_n falls. half_clk has
+  // no known edge until the divider is cleared after a power-up reset, so the
+  // synchronous reset alone would leave valid unknown until then. Data and
+  // last are masked with valid, so the link shows zeros whenever it is low.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       rpt_valid <= 1'b0;
-      rpt_data <= '0;
-      rpt_last <= 1'b0;
+    end else if (half_rst) begin
+      rpt_valid <= 1'b0;
     end else if (advance) begin
       rpt_valid <= 1'b1;
-      rpt_data <= beat_data;
-      rpt_last <= beat_last;
     end else if (rpt_ready) begin
       rpt_valid <= 1'b0;
-      rpt_data <= '0;
-      rpt_last <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      link_data_q <= beat_data;
+      link_last_q <= beat_last;
+    end
+  end
+
+  assign rpt_data = link_data_q & {64{rpt_valid}};
+  assign rpt_last = link_last_q & rpt_valid;
 
   // RESULT ORDER CHECK
   always_ff @(posedge clk) begin
