@@ -5,7 +5,10 @@ set result_dir $::env(RESULT_DIR)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# Macros come last, since the first library sets the time unit.
+# Macros come last, since the first library sets the time unit. The layout
+# keeps DFFASRHQNx1 out of its repairs, but synthesis maps the few registers
+# with an asynchronous clear to it, the kit's only such flop.
+set synthesis_dont_use [lsearch -all -inline -not -exact $synthesis_dont_use DFFASRHQNx1_*]
 read_liberty -dont_use $synthesis_dont_use {*}[corner_libraries SS]
 read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs
