@@ -1,4 +1,4 @@
-// Stand-in whose report valid has no reset, for the test of the reset check.
+// Stand-in whose report valid has no reset and whose rpt_clk runs at the core rate, for the test of the reset check.
 module prs_engine (
   input  logic        core_clk,
   input  logic        fe_clk,
