@@ -86,7 +86,9 @@ set_output_delay -clock rpt_clk -min 0 $report_outputs
 # SCAN PORTS
 # The chains only shift in shift mode, and in functional mode the scan ports are
 # static. They keep half the core period outside, as the report link does, so
-# that every path through them stays timed against a real budget.
+# that every path through them stays timed against a real budget. Every chain
+# begins and ends on a core_clk flop, and the fe_clk flops lie inside one chain
+# between lockup latches, so no path through a scan port crosses into fe_clk.
 set scan_edge [at_mean_arrival core_clk]
 set_input_delay {*}$scan_edge -max 370 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_edge -min 0 [get_ports {scan_in[*]}]

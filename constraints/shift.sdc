@@ -33,7 +33,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # RESETS
 # Both resets are asserted asynchronously at the port and released through two-stage
-# synchronizers, so they get a setup bound and no hold check.
+# synchronizers, so they get a setup bound and no hold check. The tester holds both
+# ports high while the chains shift. Every asynchronous set and clear is also held
+# off by scan_en, since the report link's clear comes from a synchronizer that is on a
+# chain, so none of them needs a constraint here.
 set reset_ports [get_ports {core_rst_n fe_rst_n}]
 set_input_delay 0 -clock scan_clk $reset_ports
 set_max_delay 10000 -ignore_clock_latency -from $reset_ports

@@ -66,22 +66,31 @@ set clock_sources [dict create]
 
 # SCAN FLOPS
 # The lockup latch is open while its clock is low, which suits rising-edge
-# flops only.
-set domain_order {fe_clk core_clk}
+# flops only. A flop with asynchronous set or reset keeps its cell and takes
+# its scan input through the multiplexer that the swap step put before it.
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master]} continue
-    if {![string match SDFH* $master]} {
+    if {[string match DFFASRHQN* $master]} {
+        set mux [$block findInst "[$inst getName]_scan_mux"]
+        if {$mux eq "NULL"} {
+            error "scan stitch: [$inst getName] ($master) has no scan multiplexer"
+        }
+        set scan_pin [$mux findITerm B1]
+    } elseif {[string match SDFH* $master]} {
+        set scan_pin [$inst findITerm SI]
+    } elseif {[string match SDF* $master]} {
         error "scan stitch: [$inst getName] ($master) is not a rising-edge flop"
+    } else {
+        continue
     }
     set domain [clock_source [[$inst findITerm CLK] getNet]]
-    if {$domain ni $domain_order} {
+    if {$domain ni {fe_clk core_clk}} {
         error "scan stitch: [$inst getName] is clocked from $domain"
     }
     set box [$inst getBBox]
     lappend flops [list $inst [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] \
-        [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}] $domain]
+        [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}] $domain $scan_pin]
 }
 
 # ORDER
@@ -114,68 +123,160 @@ proc snake {flops band direction} {
     return [lmap entry $keyed { lindex $entry 2 }]
 }
 
-# A chain must not end on the first stage of a synchronizer, and no lockup latch
-# may follow one, since in functional mode that stage would then drive more than
-# the second stage. The nearest other flop is moved to the end instead.
+# The scan ports are timed against core_clk in functional mode, so every
+# chain begins and ends on a flop of core_clk itself. So does every core_clk
+# segment next to a lockup latch, because the functional constraints bound
+# paths between fe_clk and core_clk only, and not those into half_clk.
+set chain_clock core_clk
+set timing_clocks [dict create]
+proc timing_clock {flop} {
+    global timing_clocks
+    set name [[lindex $flop 0] getName]
+    if {![dict exists $timing_clocks $name]} {
+        set clocks [lmap found [get_property [get_pins $name/CLK] clocks] { get_name $found }]
+        dict set timing_clocks $name [lindex [lsort $clocks] 0]
+    }
+    return [dict get $timing_clocks $name]
+}
+
 set first_stage *stage1_q*
-proc settle_end {segment} {
-    set last [expr {[llength $segment] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-        if {![string match $::first_stage [[lindex $segment $index 0] getName]]} break
-    }
-    if {$index < 0} {
-        error "scan stitch: a chain segment holds synchronizer first stages only"
-    }
-    if {$index < $last} {
+proc first_stage {flop} {
+    string match $::first_stage [[lindex $flop 0] getName]
+}
+proc on_chain_clock {flop} {
+    expr {[timing_clock $flop] eq $::chain_clock}
+}
+proc may_end {flop} {
+    expr {[on_chain_clock $flop] && ![first_stage $flop]}
+}
+proc may_end_segment {flop} {
+    expr {![first_stage $flop]}
+}
+
+# Moves the nearest flop that passes the test to the front or the end.
+proc move_to {segment where test} {
+    set count [llength $segment]
+    for {set step 0} {$step < $count} {incr step} {
+        set index [expr {$where eq "front" ? $step : $count - 1 - $step}]
         set flop [lindex $segment $index]
+        if {![$test $flop]} continue
         set segment [lreplace $segment $index $index]
-        lappend segment $flop
+        if {$where eq "front"} {
+            return [linsert $segment 0 $flop]
+        }
+        return [lappend segment $flop]
+    }
+    error "scan stitch: no flop of a chain segment passes $test"
+}
+
+# A synchronizer's first stage may drive only its second stage and the next
+# scan flop. A scan multiplexer, a lockup latch or scan_out would put another
+# load on the crossing, so a plain scan flop is moved in behind it.
+proc plain_scan {flop} {
+    string match SDF* [[[lindex $flop 0] getMaster] getName]
+}
+proc guard_first_stages {segment} {
+    for {set index 0} {$index < [llength $segment] - 1} {incr index} {
+        if {![first_stage [lindex $segment $index]] || [plain_scan [lindex $segment $index+1]]} continue
+        for {set next [expr {$index + 2}]} {$next < [llength $segment]} {incr next} {
+            if {[plain_scan [lindex $segment $next]]} break
+        }
+        if {$next == [llength $segment]} {
+            error "scan stitch: no plain scan flop left to follow [[lindex $segment $index 0] getName]"
+        }
+        set flop [lindex $segment $next]
+        set segment [linsert [lreplace $segment $next $next] $index+1 $flop]
     }
     return $segment
 }
 
-# The flop after a lockup latch must be on core_clk itself and not on a clock
-# generated from it, since the functional constraints bound paths from fe_clk
-# to core_clk only.
-proc move_to_front {segment clock} {
-    for {set index 0} {$index < [llength $segment]} {incr index} {
-        set pin [get_pins "[[lindex $segment $index 0] getName]/CLK"]
-        if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
-            return [linsert [lreplace $segment $index $index] 0 [lindex $segment $index]]
-        }
-    }
-    error "scan stitch: no flop of a chain segment is on $clock"
+proc distance {from to} {
+    expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
 }
 
-# Flops of the front-end clock come first in their chain, so that a chain
-# passes between the two trees at most once.
+# The fe_clk flops lie together by the FIFO and in u_clocks, and they all go
+# to the chain whose strip holds their median, so that one chain passes
+# between the trees. The other strips are cut from the core_clk flops alone.
+# The fe_clk flops enter that chain's core_clk path as one segment, between
+# two lockup latches, where the detour is shortest. The segment may run
+# either way, and at least two core_clk flops stay on each side.
+proc insert_point {core front_end} {
+    set best ""
+    foreach segment [list $front_end [lreverse $front_end]] {
+        for {set index 2} {$index <= [llength $core] - 2} {incr index} {
+            set before [lindex $core $index-1]
+            set after [lindex $core $index]
+            set cost [expr {[distance $before [lindex $segment 0]] + [distance [lindex $segment end] $after] \
+                - [distance $before $after]}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $index $segment]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan stitch: a chain has too few core_clk flops around its fe_clk flops"
+    }
+    return [lrange $best 1 2]
+}
+
 set flops [lsort -real -index 1 $flops]
 set base [expr {[llength $flops] / $chain_count}]
 set longer [expr {[llength $flops] % $chain_count}]
+set core_flops [lsearch -all -inline -index 3 -exact $flops core_clk]
+set front_end_flops [lsearch -all -inline -index 3 -exact $flops fe_clk]
+set mixed -1
+if {[llength $front_end_flops] > 0} {
+    set median [lsearch -exact $flops [lindex $front_end_flops [expr {[llength $front_end_flops] / 2}]]]
+    set longer_flops [expr {$longer * ($base + 1)}]
+    set mixed [expr {$median < $longer_flops ? $median / ($base + 1) : $longer + ($median - $longer_flops) / $base}]
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$base + ($chain < $longer)}]
-    set strip [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
+    set strip {}
+    if {$chain == $mixed} {
+        set strip $front_end_flops
+    }
+    set count [expr {$length - [llength $strip]}]
+    set strip [lsort -real -index 1 [concat $strip [lrange $core_flops $start [expr {$start + $count - 1}]]]]
+    incr start $count
     set half [expr {$length / 2}]
     set path [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band up] \
         [snake [lrange $strip $half end] $band down]]
-    set segments {}
-    foreach domain $domain_order {
-        set segment [lsearch -all -inline -index 3 -exact $path $domain]
-        if {[llength $segment] > 0} {
-            if {[llength $segments] > 0} {
-                set segment [move_to_front $segment $domain]
-            }
-            lappend segments [settle_end $segment]
-        }
+    set core [lsearch -all -inline -index 3 -exact $path core_clk]
+    set front_end [lsearch -all -inline -index 3 -exact $path fe_clk]
+    if {[llength $front_end] == 0} {
+        set segments [list $core]
+    } else {
+        lassign [insert_point $core $front_end] index front_end
+        set segments [list [lrange $core 0 $index-1] $front_end [lrange $core $index end]]
     }
-    lappend chains $segments
+
+    # Every segment ends where a latch or scan_out may follow, and a core_clk
+    # segment also begins on core_clk itself.
+    set settled {}
+    foreach segment $segments {
+        if {[lindex $segment 0 3] eq "core_clk"} {
+            set segment [move_to $segment front on_chain_clock]
+            set segment [move_to $segment end may_end]
+        } else {
+            set segment [move_to $segment end may_end_segment]
+        }
+        set segment [guard_first_stages $segment]
+        set head [lindex $segment 0]
+        set tail [lindex $segment end]
+        if {[first_stage $tail] || ([lindex $head 3] eq "core_clk" && !([on_chain_clock $head] && [may_end $tail]))} {
+            error "scan stitch: chain $chain has a segment from [[lindex $head 0] getName] to [[lindex $tail 0] getName]"
+        }
+        lappend settled $segment
+    }
+    lappend chains $settled
 }
 
 # STITCHING
-# The lockup latch takes the clock of the flop before it and holds that flop's
+# A lockup latch takes the clock of the flop before it and holds that flop's
 # bit while the clock is high, so a skew of up to half a shift period between
 # the trees cannot cost a bit. It adds no stage to the chain.
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
@@ -195,23 +296,23 @@ foreach segments $chains {
     foreach segment $segments {
         if {$previous ne ""} {
             lassign $previous inst x y domain
-            set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+            set name scan_lockup_${chain}_[llength [lsearch -all -index 1 $elements lockup]]
+            set latch [odb::dbInst_create $block $lockup_master $name]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
-            set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+            set net [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $net
             $latch setLocation {*}[$inst getLocation]
             $latch setPlacementStatus PLACED
-            lappend lockups [$latch getName]
-            lappend elements [list [$latch getName] lockup $domain]
+            lappend lockups $name
+            lappend elements [list $name lockup $domain [timing_clock $previous]]
         }
         foreach flop $segment {
-            lassign $flop inst x y domain
-            set scan_pin [$inst findITerm SI]
+            lassign $flop inst x y domain scan_pin
             $scan_pin disconnect
             $scan_pin connect $net
             set net [[$inst findITerm QN] getNet]
-            lappend elements [list [$inst getName] flop $domain]
+            lappend elements [list [$inst getName] flop $domain [timing_clock $flop]]
             incr length
         }
         set previous [lindex $segment end]

@@ -12,6 +12,7 @@ SOUTH_PORTS = re.compile(r"^(core_clk|fe_clk|core_rst_n|fe_rst_n|scan_en|scan_in
 UPPER_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 SCAN_CHAINS = 16
 FIRST_STAGE = re.compile(r"\bstage1_q")
+MUX_SUFFIX = "_scan_mux"
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -130,9 +131,17 @@ def check_chains(design, judge):
         return found, seen
 
     def scan_loads(net):
-        return [(part, pin) for part, pin, _ in loads_behind_buffers(net)[0]
-                if (part == "PIN" and pin.startswith("scan_out")) or (masters.get(part, "").startswith("SDF") and pin == "SI")
-                or (masters.get(part, "").startswith("DLL") and pin == "D")]
+        # A flop with asynchronous set or reset takes its scan input through the
+        # multiplexer named after it, at B1.
+        found = []
+        for part, pin, _ in loads_behind_buffers(net)[0]:
+            master = masters.get(part, "")
+            if part.endswith(MUX_SUFFIX) and master.startswith("AO22") and pin == "B1":
+                found.append((part[:-len(MUX_SUFFIX)], "SI"))
+            elif ((part == "PIN" and pin.startswith("scan_out")) or (master.startswith("SDF") and pin == "SI")
+                    or (master.startswith("DLL") and pin == "D")):
+                found.append((part, pin))
+        return found
 
     def clock_source(net):
         for _ in range(64):
@@ -171,7 +180,8 @@ def check_chains(design, judge):
     judge("scan chains", not faults, faults[0] + (f" and {len(faults) - 1} more" if len(faults) > 1 else "")
           if faults else f"{SCAN_CHAINS} chains from scan_in to scan_out")
 
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    scan_flops = {name for name, master in masters.items()
+                  if master.startswith("SDF") or (master.startswith("DFFASRHQN") and name + MUX_SUFFIX in masters)}
     lengths = [sum(1 for part in chain if part in scan_flops) for chain in chains]
     chained = set().union(*chains) & scan_flops
     twice = sum(lengths) - len(chained)
@@ -204,6 +214,8 @@ def check_chains(design, judge):
     # SCAN ENABLE
     loads, tree = loads_behind_buffers(net_of.get(("PIN", "scan_en")))
     reached = {part for part, pin, inversions in loads if pin == "SE" and inversions % 2 == 0}
+    reached |= {part[:-len(MUX_SUFFIX)] for part, pin, inversions in loads
+                if pin == "B2" and part.endswith(MUX_SUFFIX) and inversions % 2 == 0}
     widest = max((sum(1 for part, pin in nets[net] if part != "PIN" and pin != "Y") for net in tree if net in nets), default=0)
     enabled = scan_flops | {name for name, master in masters.items() if master.startswith("ICG")}
     missing = sorted(enabled - reached)
@@ -353,8 +365,10 @@ def check(args):
 
     # SCAN
     flops = sum(count for master, count in synthesized.items() if master.startswith("DFF"))
-    scan = sum(1 for _, master, *_ in design["components"] if master.startswith("SDF"))
-    plain = [name for name, master, *_ in design["components"] if master.startswith("DFF")]
+    names = {name for name, *_ in design["components"]}
+    muxed = {name for name, master, *_ in design["components"] if master.startswith("DFFASRHQN") and name + MUX_SUFFIX in names}
+    scan = sum(1 for name, master, *_ in design["components"] if master.startswith("SDF") or name in muxed)
+    plain = [name for name, master, *_ in design["components"] if master.startswith("DFF") and name not in muxed]
     judge("scan flops", flops > 0 and scan == flops and not plain,
           f"{scan} scan flops for {flops} synthesized flops" + (f", {len(plain)} left plain such as {plain[0]}" if plain else ""))
     check_chains(design, judge)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prepare the shift simulation of a stitched netlist: chain lengths, cell models and the file list."""
+"""Prepare the shift simulation of a stitched netlist: chain lengths and ends, cell models and the file list."""
 
 import argparse
 import glob
@@ -8,6 +8,7 @@ import re
 import sys
 
 CHAINS = 16
+CHAIN_CLOCK = "core_clk"  # the clock of the scan ports in functional mode
 FLAVOURS = ("L", "SL")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -28,9 +29,29 @@ def read_lengths(path):
     return [lengths[chain] for chain in range(CHAINS)]
 
 
-def count_scan_flops(path):
+def check_ends(path):
+    # Every chain must begin and end on a flop of the scan ports' clock. The
+    # listing gives each flop's clock in its sixth column.
+    ends = {}
     with open(path) as handle:
-        return sum(1 for line in handle if re.match(r"^\s*SDF\w+_ASAP7_75t_\w+\s", line))
+        for line in handle:
+            words = line.split()
+            if len(words) < 4 or words[0] == "chain" or words[3] != "flop":
+                continue
+            if len(words) < 6:
+                raise Failed(f"{path} gives no clock for {words[2]}")
+            first, _ = ends.get(words[0], (words[5], None))
+            ends[words[0]] = (first, words[5])
+    wrong = [f"chain {chain} {side} on {clock}" for chain, pair in sorted(ends.items(), key=lambda item: int(item[0]))
+             for side, clock in zip(("begins", "ends"), pair) if clock != CHAIN_CLOCK]
+    if len(ends) != CHAINS or wrong:
+        raise Failed(", ".join(wrong) or f"{path} lists flops for {len(ends)} chains")
+
+
+def count_scan_flops(path):
+    # A flop with asynchronous set or reset shifts through a multiplexer.
+    with open(path) as handle:
+        return sum(1 for line in handle if re.match(r"^\s*(SDF|DFFASRHQN)\w*_ASAP7_75t_\w+\s", line))
 
 
 def write_cell_models(kit_dir, out_dir):
@@ -72,6 +93,7 @@ def main():
     args = parser.parse_args()
     try:
         lengths = read_lengths(args.chains)
+        check_ends(args.chains)
         flops = count_scan_flops(args.netlist)
         if flops != sum(lengths):
             raise Failed(f"the netlist has {flops} scan flops and the chains {sum(lengths)}")

@@ -25,6 +25,18 @@ class CheckFloorplan(unittest.TestCase):
             self.assertIn(line, result.stdout)
         self.assertIn("PASS  upper layers", result.stdout)
 
+    def test_asynchronous_flop_without_multiplexer_fails(self):
+        case = os.path.join(ROOT, "tests", "cases", "floorplan_async")
+        result = subprocess.run(
+            [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+             "--def", os.path.join(case, "placed.def"), "--netlist", os.path.join(case, "synth.v"),
+             "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+             "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS]],
+            capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL  scan flops: 1 scan flops for 2 synthesized flops, 1 left plain such as u_async\n",
+                      result.stdout)
+
     def test_missing_file_fails(self):
         result = subprocess.run(
             [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),

@@ -110,5 +110,57 @@ class CheckScanChains(unittest.TestCase):
             verdicts, output = self.run_check(fault)
             self.assertEqual(verdicts[judge], "FAIL", f"{fault}\n{output}")
 
+
+def chain_listing(fault=None):
+    """The stitch step's listing of 16 chains, with an fe_clk segment inside chain 0."""
+    lines = []
+    for chain in range(16):
+        elements = [("head", "flop", "core_clk", "core_clk")]
+        if chain == 0:
+            elements += [("lockup_in", "lockup", "core_clk", "core_clk"), ("front_end", "flop", "fe_clk", "fe_clk"),
+                         ("lockup_out", "lockup", "fe_clk", "fe_clk")]
+        elements.append(("tail", "flop", "core_clk", "core_clk"))
+        if fault == "fe_head" and chain == 1:
+            elements[0] = ("head", "flop", "fe_clk", "fe_clk")
+        if fault == "half_tail" and chain == 2:
+            elements[-1] = ("tail", "flop", "core_clk", "half_clk")
+        lines.append(f"chain {chain} length {sum(1 for element in elements if element[1] == 'flop')}")
+        for position, (name, kind, domain, clock) in enumerate(elements, 1):
+            words = [str(chain), str(position), f"c{chain}_{name}", kind, domain]
+            if fault != "no_clock":
+                words.append(clock)
+            lines.append(" ".join(words))
+    return "\n".join(lines) + "\n"
+
+
+class CheckChainEnds(unittest.TestCase):
+    def run_check(self, fault):
+        listing = chain_listing(fault)
+        flops = sum(1 for line in listing.splitlines() if line.split()[3:4] == ["flop"])
+        with tempfile.TemporaryDirectory() as folder:
+            chains = os.path.join(folder, "4_place_scan_chains.txt")
+            with open(chains, "w") as handle:
+                handle.write(listing)
+            netlist = os.path.join(folder, "prs_engine.v")
+            with open(netlist, "w") as handle:
+                handle.writelines(f"  SDFHx1_ASAP7_75t_L flop_{index} (.CLK(clk));\n" for index in range(flops))
+            return subprocess.run(
+                [sys.executable, os.path.join(ROOT, "scripts", "scan_shift.py"), "--chains", chains,
+                 "--netlist", netlist, "--out", folder],
+                capture_output=True, text=True)
+
+    def test_sound_ends_pass(self):
+        result = self.run_check(None)
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_faults_fail(self):
+        expected = {"fe_head": "chain 1 begins on fe_clk", "half_tail": "chain 2 ends on half_clk",
+                    "no_clock": "gives no clock for c0_head"}
+        for fault, message in expected.items():
+            result = self.run_check(fault)
+            self.assertEqual(result.returncode, 1, f"{fault}\n{result.stdout}")
+            self.assertIn(message, result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main()
