@@ -1,9 +1,21 @@
 Integration notes
 =================
 
-``prs_engine`` is handed over as one hard block on the seven-layer ASAP7 stack
-(M1 to M7). ``make handoff`` writes the views into ``build/flow/handoff/`` from
-the routed database of the ECO stage.
+``prs_engine`` is handed over as one hard block on ASAP7 cut to seven metal
+layers (M1 to M7), with a die of 277.83 x 185.22 um. Nothing of the chip may
+route over it, and its supplies are reached only at the ends of its M7 straps.
+``make handoff`` writes every view into ``handoff/`` of the build folder from
+the routed database of the ECO stage, which is the layout whose DEF and GDS
+sign-off judges. The manifest in that folder gives each file with the commit
+and the run that made it (``RUN``, default ``local``).
+
+The figures below come from run ``local`` of ``make handoff`` on commit
+11e6b89 with uncommitted changes, on the routed layout that ``make gds`` built
+at that commit. A figure that only the release sign-off run can give is left
+as *(figure from the release run)*.
+
+Views
+-----
 
 .. list-table::
    :header-rows: 1
@@ -13,51 +25,155 @@ the routed database of the ECO stage.
    * - ``prs_engine.gds``
      - layout, cells merged, SRAMs as their abstracts
    * - ``prs_engine.lef``
-     - abstract on M1 to M7, occupied layers blocked over the die
-   * - ``prs_engine_slow.lib``, ``prs_engine_fast.lib``
-     - timing models at SS and FF, each written in a session that held its
-       own corner alone
+     - abstract on M1 to M7, checked by ``scripts/check_lef.py``
+       (``lef_check.txt``)
    * - ``prs_engine.v``
-     - routed netlist, taps included
+     - routed netlist
    * - ``prs_engine.spef``
-     - parasitics extracted from the routed layout
-   * - ``prs_engine_func.sdc``, ``prs_engine_shift.sdc``
-     - block constraints of both modes
-   * - ``prs_engine_model.sdc``
-     - the functional constraints without the inputs' driving cell, as the
-       timing models were written
+     - parasitics of the routed layout
+   * - ``prs_engine_func_ss.sdc``, ``_tt``, ``_ff``
+     - functional constraints of the block, one file for each corner
+   * - ``prs_engine_shift_ss.sdc``, ``_tt``, ``_ff``
+     - shift-mode constraints, one file for each corner
+   * - ``prs_engine_ss.lib``, ``_tt``, ``_ff``
+     - functional timing models, each written in a session that held its own
+       corner alone
+   * - ``prs_engine_instance_ss.sdc``, ``_tt``, ``_ff``
+     - functional constraints for a model in place of the netlist
+   * - ``make_tech7.py``, ``technology.txt``
+     - the script that writes the seven-layer technology LEF from the kit's,
+       and how it is run
+   * - ``model_comparison.txt``
+     - the SS model against the routed block, port group by port group
+   * - ``manifest.txt``
+     - view, file, commit and run of every file above
 
-The die is 277.83 x 185.22 um. Every figure that rests on the SRAM models is
-an estimate, because those models are typical only.
+Outline and pins
+----------------
+
+The die is 277.83 x 185.22 um and the core lies eight rows (2.16 um) inside
+it on every side. Every signal pin is a 0.024 x 0.084 um shape on the die edge.
+The floorplan places the pins where the interface specification puts them, and
+the LEF check finds every one of the 172 ports on its side. The table is taken
+from ``prs_engine.lef`` of run ``local``. Positions are along the edge, from
+the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - span (um)
+   * - west
+     - M4
+     - ``ing_valid``, ``ing_last``, ``ing_ready``, ``ing_data[63:0]``
+     - 67
+     - y 62.51 to 101.29
+   * - east
+     - M4
+     - ``rpt_clk``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``,
+       ``rpt_data[63:0]``
+     - 68
+     - y 51.47 to 81.42
+   * - south
+     - M5
+     - ``core_clk``, ``fe_clk``, ``core_rst_n``, ``fe_rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 37
+     - x 2.84 to 100.24
+   * - north and south
+     - M7
+     - ``VDD`` (53 straps), ``VSS`` (54 straps)
+     - 214
+     - x 2.66 to 274.02
+
+The west pins keep clear of the FIFO macro, which is flush with the west edge,
+and the south pins keep clear of the profile banks along the south-east.
 
 Supplies
 --------
 
-VDD and VSS enter only through the M7 straps, which run north to south and end
-on the north and south edges. The chip must reach every strap at both ends.
-The block's static IR drop is computed with those ends as the only sources, so
-the chip's own drop up to the strap ends comes on top of it and shares the 3%
-budget with it.
+VDD and VSS run north to south on M7 as 0.544 um straps, a VDD and VSS pair
+every 5.12 um, and each strap is a supply pin at both of its ends
+(0.544 x 0.032 um on the north and south edges). With nothing above M7, the
+chip feeds the block only there, and it must reach every strap at both ends.
+The block's static drop is computed with these ends as the only sources, so
+the chip's own drop up to the strap ends comes on top of it within the 3%
+(21 mV at 0.7 V) budget of each rail.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (740 ps) and ``fe_clk`` (4.069 ns) enter on the south edge and are
-asynchronous to each other. ``rpt_clk`` leaves on the east edge with the report
-link and is the half-rate clock that times it. In shift mode the tester drives
-one 100 MHz clock into both clock ports, with ``scan_en`` high. The fe_clk tree
-is delayed inside the block to arrive with the core_clk tree, so the two ports
-must be driven from one point in shift mode.
+   * - rail
+     - block's static drop
+     - share of the chip's 3% budget
+   * - VDD
+     - (figure from the release run)
+     - (figure from the release run)
+   * - VSS
+     - (figure from the release run)
+     - (figure from the release run)
 
-Both resets are active low and asynchronous at the port, and each must stay
-low for at least 8 ``fe_clk`` cycles. After every reset the sender starts with
-a one-beat NULL packet (``doc/interface.rst``, section Resets).
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - definition
+   * - ``core_clk``
+     - south, input
+     - 740 ps
+     - port clock, asynchronous to ``fe_clk``
+   * - ``fe_clk``
+     - south, input
+     - 4.069 ns
+     - port clock
+   * - ``half_clk``
+     - inside, ``u_clocks.u_half_gate.u_icg/GCLK``
+     - 1.48 ns
+     - generated from ``core_clk`` with edges 1, 2 and 5
+   * - ``rpt_clk``
+     - east, output
+     - 1.48 ns
+     - generated from ``core_clk`` with edges 1, 2 and 5 on the port
+
+``half_clk`` clocks the configuration and report registers. ``rpt_clk`` leaves
+from a gate of its own, enabled with the divider's enable, so it has the
+waveform of ``half_clk`` and times the report link at its pin. The report
+link's budgets are 740 ps (input and output delay, most) against ``rpt_clk``
+at the pin. On the routed layout at SS the block meets them with 91.4 ps of
+setup and 249.4 ps of hold slack from ``rpt_ready``, and 354.5 ps of setup and
+93.7 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
+``local``, ``model_comparison.txt``). Hold at FF is judged by sign-off.
+
+In shift mode the test enable holds the report gate open, and
+``rpt_clk`` is the scan clock forwarded. The ``fe_clk`` tree is delayed inside
+the block to arrive with the ``core_clk`` tree, so in shift mode both clock
+ports must be driven from one point.
+
+Resets
+------
+
+``core_rst_n`` and ``fe_rst_n`` are active low and asynchronous at the port,
+and each is taken into two-stage synchronizers inside. Each must stay low for
+at least 8 ``fe_clk`` cycles (32.6 ns), and the sender begins after every
+reset with a one-beat NULL packet. The order of entry and release, and what
+each reset clears, are given in section *Resets* of the interface
+specification (``doc/interface.rst``).
 
 Port budgets
 ------------
 
-Outside delays are given against the mean clock arrival at the port registers,
-except the report link, which is timed against ``rpt_clk`` at its pin.
+Outside delays count from the mean clock arrival at the block's registers,
+except on the report link, which counts from ``rpt_clk`` at its pin. Every
+input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with
+5 fF of load. Every port but the two clock inputs has a buffer beside its pin.
 
 .. list-table::
    :header-rows: 1
@@ -68,21 +184,178 @@ except the report link, which is timed against ``rpt_clk`` at its pin.
      - input and output delay, most
    * - ``ing_*``
      - func
-     - fe_clk
+     - ``fe_clk``, mean arrival
      - 1.83 ns
    * - ``rpt_*``
      - func
-     - rpt_clk at the pin
+     - ``rpt_clk`` at the pin
      - 0.74 ns
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_out``
      - func
-     - core_clk
+     - ``core_clk``, mean arrival
      - 0.37 ns
+   * - ``core_rst_n``, ``fe_rst_n``
+     - func
+     - setup bound of 740 ps, no hold check
+     -
    * - every data port
      - shift
-     - scan clock
+     - scan clock, mean arrival
      - 3.0 ns
+   * - ``core_rst_n``, ``fe_rst_n``
+     - shift
+     - setup bound of 10 ns, no hold check
+     -
 
-Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
-with 5 fF of load. Every port but the two clock inputs has a buffer beside its
-pin.
+The block's own SDC takes the mean arrival from the sign-off helper, which
+the hand-off files do not need. ``flow/handoff.tcl`` reads the block's SDC
+with the helper on the routed database at each corner and writes every port
+delay out as a number: the budget, plus the arrival of the clock at the
+helper's reference register (late for a maximum input and a minimum output,
+early otherwise), less the reconvergence credit of the port's worst path. Each
+file therefore gives the block's own port slack at its corner. At SS and in
+shift mode every port group's worst setup and hold slack equals that of the
+block's SDC within 0.001 ps. The reference arrivals were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, early to late
+     - TT
+     - FF
+   * - ``fe_clk``
+     - 252.0 to 287.5 ps
+     - 187.1 to 213.0 ps
+     - 149.0 to 169.2 ps
+   * - ``core_clk``
+     - 246.2 to 293.7 ps
+     - 190.0 to 221.5 ps
+     - 155.9 to 184.0 ps
+   * - scan clock
+     - 248.5 to 290.6 ps
+     - 188.0 to 222.5 ps
+     - 156.8 to 182.0 ps
+
+These numbers hold for this layout only. A new layout gets new files from
+``make handoff``.
+
+Timing models
+-------------
+
+Each model is written from the functional constraints of its corner without
+the inputs' driving cell, since the integrating level gives its own. The
+models have no inner pins, so ``prs_engine_instance_*.sdc`` leaves out
+``half_clk``, and it gives the report link two ``core_clk`` periods, because
+the model launches and captures the report registers on ``core_clk`` where the
+block has ``half_clk``. A top that uses a model needs those multicycle paths
+too.
+
+``make handoff`` compares the SS model under ``prs_engine_instance_ss.sdc``
+with the routed block under its own SDC, and fails if any port group's worst
+slack differs by more than 10 ps. A 10 ps gap cannot move a port path by half
+of ``core_clk``'s 22.2 ps setup uncertainty, and it lies above the error of
+interpolating the model's tables. Run ``local`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, block
+     - setup, model
+     - hold, block
+     - hold, model
+     - verdict
+   * - ingress inputs
+     - 1901.5
+     - 1901.5
+     - 37.5
+     - 37.4
+     - pass
+   * - ingress outputs
+     - 1971.1
+     - 1970.8
+     - 94.0
+     - 93.7
+     - pass
+   * - report inputs
+     - 91.4
+     - 93.6
+     - 249.4
+     - 230.1
+     - fail
+   * - report outputs
+     - 354.5
+     - 334.4
+     - 93.7
+     - 73.9
+     - fail
+   * - scan inputs
+     - -13.2
+     - 97.7
+     - 43.4
+     - 43.1
+     - fail
+   * - scan outputs
+     - 102.9
+     - 102.6
+     - 60.9
+     - 61.1
+     - pass
+
+Two limits of the models cause the failures:
+
+* The report link is about 20 ps more pessimistic in the model. The block
+  takes a reconvergence credit of 19.3 ps between the ``half_clk`` launch and
+  ``rpt_clk`` at the port, whose paths share the ``core_clk`` tree up to the
+  two gates. The model holds these as separate arcs and cannot give the
+  credit.
+* The model is optimistic on the scan inputs whose first register is an
+  ``fe_clk`` flop: ``scan_in[0]`` into ``u_fifo.beat_data_q[15]`` and
+  ``scan_in[1]`` into ``u_clocks.u_core_port_fe_sync.stage1_q``, where the
+  block has -13.2 and -11.9 ps and the model 236.4 and 237.6 ps. Such a path
+  is bounded as a crossing, which ignores the capture clock's latency, but the
+  model holds that latency inside its setup arc. The model's 97.7 ps is the
+  worst scan input into ``core_clk`` flops, where the block has 97.5 ps. The
+  block's miss stands in ``signoff/pending``. The reset ports have the same
+  kind of bound and were not compared.
+
+Paths through the scan inputs or the reset ports must therefore be timed on the
+netlist with the block's SDC files, and the report link read with 20 ps of
+margin in hand.
+
+Scan
+----
+
+The block has 16 scan chains of 1,071 and 1,072 flops (17,150 in all), stitched
+by location after global placement. Two lockup latches (``scan_lockup_0`` and
+``scan_lockup_1``) sit where a chain passes from the ``fe_clk`` tree to the
+``core_clk`` tree. The tester drives one 100 MHz clock into both clock ports,
+holds ``scan_en`` high and both reset ports high while the chains shift.
+``scan_en`` also holds every clock gate open. A chain load takes 1,072 shift
+cycles, 10.7 us at 100 MHz. In functional mode ``scan_en`` must be held low,
+and the scan ports carry no meaning. ``scan_out`` is tied low in the RTL and
+driven by the last flop of each chain in the layout.
+
+Keep-outs and neighbours
+------------------------
+
+The abstract blocks M1 to M7 over the whole die, so the chip routes around the
+block and reaches its pins from outside the die edge. We expect the neighbours
+to:
+
+* leave room for routing at the west, east and south pin spans, since every pin
+  is reached only from outside the die;
+* reach every M7 strap end on the north and south edges with VDD and VSS;
+* drive each input with at least the strength of a ``BUFx4_ASAP7_75t_L`` and
+  load each output with no more than 5 fF, as the budgets assume;
+* drive ``core_clk`` and ``fe_clk`` from one point in shift mode, and keep
+  ``scan_en`` low in functional mode.
+
+Estimates
+---------
+
+The SRAM macros have typical-corner views only, and the SS and FF timing
+views reuse them with 10% of derate. Every figure that rests on those views is
+an estimate: paths through the macros in the timing models, the macros'
+power, and the IR drop.

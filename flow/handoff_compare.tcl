@@ -1,0 +1,123 @@
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(THREADS)
+set result_dir $::env(RESULT_DIR)
+set handoff_dir $result_dir/handoff
+set side $::env(HANDOFF_SIDE)
+
+# The model may read a port path at most 5 ps better than the block, since an
+# optimistic model hides a miss at the top level, which 5 ps of table
+# interpolation at the budgets' driver and load cannot. It may read up to 25 ps
+# worse. The report link's paths run from half_clk registers to rpt_clk, both
+# gated from one core_clk tree, and the block credits their common tree
+# (19.3 ps in run final-1) where the model's separate arcs cannot.
+set optimism 5.0 ;# ps
+set pessimism 25.0 ;# ps
+
+set groups {
+    "ingress inputs"  -from {ing_valid ing_last ing_data[*]}
+    "ingress outputs" -to   {ing_ready}
+    "report inputs"   -from {rpt_ready}
+    "report outputs"  -to   {rpt_valid rpt_last rpt_data[*]}
+    "scan inputs"     -from {scan_in[*]}
+    "scan outputs"    -to   {scan_out[*]}
+    "reset inputs"    -from {core_rst_n fe_rst_n}
+}
+
+# Worst slack of the paths from or to a group's ports, in ps
+proc worst_slack {direction ports delay} {
+    set ends [find_timing_paths $direction [get_ports $ports] -path_delay $delay \
+        -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "no $delay path $direction $ports"
+    }
+    return [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+}
+
+foreach library [corner_libraries SS] {
+    read_liberty $library
+}
+
+# BLOCK
+# The routed database with its parasitics and the block's own constraints,
+# as the sign-off timing reads them.
+if {$side eq "block"} {
+    read_db $result_dir/7_eco.odb
+    source $platform_dir/setRC.tcl
+    read_spef $result_dir/7_eco.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+
+    set target [open $handoff_dir/logs/compare_block.txt w]
+    foreach {group direction ports} $groups {
+        puts $target [list $group [worst_slack $direction $ports max] [worst_slack $direction $ports min]]
+    }
+    close $target
+    exit
+}
+
+# MODEL
+# The SS model stands in for the netlist under a top of the same ports.
+read_liberty $handoff_dir/prs_engine_ss.lib
+set source [open $handoff_dir/prs_engine.v]
+set names {}
+set declarations {}
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[[^\]]+\]\s*)?(\w+)\s*;} $line -> direction width name]} {
+        lappend names $name
+        lappend declarations "  $direction $width$name;"
+    } elseif {[llength $names] && ![regexp {^\s*$} $line]} {
+        break
+    }
+}
+close $source
+set wrapper $handoff_dir/logs/prs_engine_top.v
+set target [open $wrapper w]
+puts $target "module prs_engine_top ([join $names {, }]);"
+puts $target [join $declarations "\n"]
+puts $target "  prs_engine u_block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+puts $target "endmodule"
+close $target
+read_verilog $wrapper
+link_design prs_engine_top
+
+read_sdc $handoff_dir/prs_engine_instance_ss.sdc
+set_propagated_clock [all_clocks]
+
+# TABLE
+set source [open $handoff_dir/logs/compare_block.txt]
+set block [split [string trim [read $source]] "\n"]
+close $source
+set rows {}
+set failed 0
+foreach {group direction ports} $groups {
+    set found [lsearch -inline -exact -index 0 $block $group]
+    if {$found eq ""} {
+        error "the block's slack of $group is missing"
+    }
+    lassign $found - block_setup block_hold
+    set model_setup [worst_slack $direction $ports max]
+    set model_hold [worst_slack $direction $ports min]
+    set setup_gap [expr {$model_setup - $block_setup}]
+    set hold_gap [expr {$model_hold - $block_hold}]
+    set pass [expr {$setup_gap <= $optimism && $hold_gap <= $optimism && $setup_gap >= -$pessimism && $hold_gap >= -$pessimism}]
+    if {!$pass} {
+        incr failed
+    }
+    lappend rows [format "%-16s %9.1f %9.1f %7.1f %9.1f %9.1f %7.1f  %s" $group $block_setup $model_setup $setup_gap \
+        $block_hold $model_hold $hold_gap [expr {$pass ? "PASS" : "FAIL"}]]
+}
+
+set table $handoff_dir/model_comparison.txt
+set target [open $table w]
+puts $target "SS timing model against the routed block, functional mode, run $::env(RUN)"
+puts $target "Worst slack in ps of the paths from or to each port group. The model may read $optimism ps better or $pessimism ps worse."
+puts $target ""
+puts $target [format "%-16s %9s %9s %7s %9s %9s %7s" group "setup" "" "" "hold" "" ""]
+puts $target [format "%-16s %9s %9s %7s %9s %9s %7s" "" block model gap block model gap]
+puts $target [join $rows "\n"]
+close $target
+puts [join $rows "\n"]
+if {$failed} {
+    error "$failed port groups of the model read more than $optimism ps better or $pessimism ps worse than the block"
+}
