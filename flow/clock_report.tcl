@@ -6,6 +6,25 @@ proc clock_arrival {pin corner clock} {
     return ""
 }
 
+# The clock gate that drives a pin, through tree buffers, or nothing.
+proc clock_gate_of {pin} {
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+
 proc spread {values} {
     set sorted [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -19,6 +38,7 @@ proc report_clocks {stage} {
     global report_dir
     set lines {}
     set port_registers {}
+    set register_means {}
     set inputs [get_ports -quiet {ing_* rpt_*} -filter "direction == input"]
     set outputs [get_ports -quiet {ing_* rpt_*} -filter "direction == output"]
     foreach path [concat \
@@ -68,6 +88,7 @@ proc report_clocks {stage} {
                 continue
             }
             lassign [spread $registers] low high mean
+            dict set register_means "$name $corner" $mean
             lappend lines [format "clock %s %s registers %d latency %.1f %.1f mean %.1f skew %.1f slew_max %.1f" \
                 $name $corner [llength $registers] $low $high $mean [expr {$high - $low}] $slew]
             if {[llength $macros]} {
@@ -82,6 +103,27 @@ proc report_clocks {stage} {
             }
         }
     }
+
+    # GATED MACRO PINS
+    # Every macro clock pin below a clock gate, with that gate.
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
+        if {[get_property $cell ref_name] ni $::macro_masters} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            set gate [clock_gate_of $pin]
+            if {$gate eq ""} continue
+            foreach clock [all_clocks] {
+                set name [get_name $clock]
+                foreach corner {slow fast} {
+                    set latency [clock_arrival $pin $corner $name]
+                    if {$latency eq "" || ![dict exists $register_means "$name $corner"]} continue
+                    lappend lines [format "clock_gated_macro %s %s %s gate %s latency %.1f from_mean %.1f" \
+                        $name $corner [get_full_name $pin] [get_full_name $gate] $latency \
+                        [expr {$latency - [dict get $register_means "$name $corner"]}]]
+                }
+            }
+        }
+    }
+
     set channel [open $report_dir/${stage}_clocks.txt w]
     foreach line $lines {
         puts $line

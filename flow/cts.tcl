@@ -63,13 +63,27 @@ foreach name {u_clocks.u_rpt_gate.u_icg u_clocks.u_half_gate.u_icg} offset {0 1}
     move_center $gate $report_x [expr {$report_y + $offset * $row_pitch}]
     puts "Clock gate $name: $from -> [location_um $gate]"
 }
+
+# FIFO MACRO GATES
+# Each port clock of the FIFO macro has a gate of its own, and the gate's net
+# has the macro pin as its only sink. The gate goes next to that pin, so the
+# tree reaches the pin through the gate alone, and the legalizer moves it out
+# of the macro's halo.
+set fifo_macro [$block findInst u_fifo.u_ram.u_macro]
+foreach {gate_name pin_name} {u_fifo.u_write_gate.u_icg wclk u_fifo.u_read_gate.u_icg rclk} {
+    set gate [$block findInst $gate_name]
+    set pin_box [[$fifo_macro findITerm $pin_name] getBBox]
+    set from [location_um $gate]
+    move_center $gate [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    puts "Clock gate $gate_name of the FIFO macro's $pin_name: $from -> [location_um $gate]"
+}
 detailed_placement
 
 # CLOCK TREES
 # The tree builder gives each SRAM clock pin a leaf buffer of its own inside
 # the register tree of its clock and balances it with the registers, so the
-# SRAMs stay on their nets. The clock report gives their latency against the
-# registers' mean.
+# SRAMs stay on their nets. The FIFO macro's pins hang below their gates. The
+# clock report gives every macro pin's latency against the registers' mean.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $report_dir/5_cts_tree.txt
@@ -123,7 +137,7 @@ report_clocks 5_cts_unrepaired
 
 # DESIGN REPAIR
 # The divider's enable now runs to the gates on the east edge.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 
 # TIMING REPAIR

@@ -61,7 +61,7 @@ foreach port [$block getBTerms] {
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 
 # TIMING REPAIR

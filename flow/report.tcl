@@ -6,13 +6,31 @@ proc unit_of {pin_name} {
     return top
 }
 
+# Classes of placed cells, by the names that each stage gives its own cells
+proc instance_class {name} {
+    foreach {class patterns} {
+        tree {clkbuf_* fe_clk_delay_*}
+        hold {hold* eco_hold_*}
+        repair {rebuffer* remap* load_slew* max_cap* split* wire* gate_resize*}
+        ports {input* output* port_*}
+        scan {scan_*}
+    } {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $class
+            }
+        }
+    }
+    return logic
+}
+
 proc slack_summary {clock corner delay} {
     set worst 0.0
-    set worst_paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
+    set worst_paths [find_timing_paths -path_group [list $clock] -path_delay $delay -corner $corner -group_path_count 1]
     if {[llength $worst_paths] > 0} {
         set worst [get_property [lindex $worst_paths 0] slack]
     }
-    set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+    set paths [find_timing_paths -path_group [list $clock] -path_delay $delay -corner $corner \
         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
     set total 0.0
     set units {}
@@ -53,6 +71,7 @@ proc report_stage {stage} {
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
     set counts [dict create macro 0 tap 0 fill 0 cell 0 slvt 0]
+    set classes [dict create logic 0 tree 0 hold 0 repair 0 ports 0 scan 0]
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
@@ -77,11 +96,13 @@ proc report_stage {stage} {
         if {[string match *_SL $name]} {
             dict incr counts slvt
         }
+        dict incr classes [instance_class [$inst getName]]
     }
     set cells [dict get $counts cell]
     set placed [expr {$cells + [dict get $counts tap]}]
     lappend lines "instances cells $cells taps [dict get $counts tap] macros [dict get $counts macro] fill [dict get $counts fill]"
     lappend lines "placed_instances without_macros $placed with_macros [expr {$placed + [dict get $counts macro]}]"
+    lappend lines "instance_classes $classes taps [dict get $counts tap]"
     # The share counts every standard cell but taps and fill.
     lappend lines [format "slvt_share %.2f %d %d" [expr {100.0 * [dict get $counts slvt] / max($cells, 1)}] \
         [dict get $counts slvt] $cells]

@@ -36,6 +36,7 @@ stop_on_overflow $congestion_report
 # repair moves are placed and their nets routed again.
 estimate_parasitics -global_routing
 report_stage 6_global_route_unrepaired
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set congestion_report $report_dir/6_global_route_repair_congestion.rpt

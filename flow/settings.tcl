@@ -68,6 +68,12 @@ set m7_spacing 2.016
 set m7_pitch 5.12
 set m7_offset 0.5
 set v6_cut_pitch {0.34 0.08}
+# The FIFO sits at mid-height on the west edge, with grid on one side only and
+# farthest from the strap ends. Extra pairs halfway between the regular ones
+# serve it from the west edge on. Each extra M7 strap blocks 11 more tracks, so
+# two pairs take the M7 share to 28.5%.
+set west_m7_pairs 2
+set west_m5_pairs 16
 
 # IR drop is judged at the typical corner with the macros at their stated power.
 # Until a workload gives the cells' power, they take the planning figure.
@@ -103,9 +109,24 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10 ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_hold_buffers 12 ;# at one endpoint, most
-set eco_hold_endpoints 40
+set eco_hold_endpoints 250 ;# under the margin in some mode and corner, most
+# The ECO stage's extraction gives nets a median capacitance 1.24 times that of
+# sign-off's SPEF from the same rules file, whatever its options, so the stage
+# reads hold 2.5 to 5 ps better than sign-off. Its margin is 6 ps over the 5 ps
+# that sign-off must see, which covers the widest gap with 1 ps to spare.
+set eco_hold_margin 11 ;# ps, both modes, every corner
+set eco_corners {SS TT FF}
+set eco_rounds 4
+set eco_slack_noise 0.5 ;# ps of functional slack that rerouting may cost
 set clock_max_skew 30
 set clock_max_slew 50
+
+# DESIGN REPAIR
+# Slew and capacitance are repaired with a margin on the estimates, since the
+# routed scan enable tree came out 1.6 ps over the 320 ps limit at SS.
+set repair_slew_margin 10 ;# percent
+set repair_cap_margin 10 ;# percent
+
 set report_gate_inset 6.0 ;# um from the core's east edge to the divider gates
 set cts_setup_margin 30
 set hold_margin 10 ;# ps, at both corners
