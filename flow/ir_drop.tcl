@@ -44,12 +44,18 @@ foreach {net_name voltage} [list VDD $ir_voltage VSS 0.0] {
         -error_file $report_dir/${ir_stage}_grid_$net_name.txt
 
     set worst 0.0
+    set worst_inst ""
     set channel [open $voltage_file]
     gets $channel
     while {[gets $channel line] >= 0} {
-        set worst [expr {max($worst, abs([lindex [split $line ,] end] - $voltage))}]
+        set fields [split $line ,]
+        set drop [expr {abs([lindex $fields end] - $voltage)}]
+        if {$drop > $worst} {
+            set worst $drop
+            set worst_inst [lindex $fields 0]
+        }
     }
     close $channel
-    puts [format "IR drop %s: %.1f mV, %.2f%% of %.2f V (%d cells placed)" \
-        $net_name [expr {$worst * 1e3}] [expr {100.0 * $worst / $ir_voltage}] $ir_voltage [expr {[llength $placed_cells] / 2}]]
+    puts [format "IR drop %s: %.1f mV, %.2f%% of %.2f V at %s (%d cells placed)" $net_name [expr {$worst * 1e3}] \
+        [expr {100.0 * $worst / $ir_voltage}] $ir_voltage $worst_inst [expr {[llength $placed_cells] / 2}]]
 }
