@@ -74,6 +74,10 @@ set v6_cut_pitch {0.34 0.08}
 # two pairs take the M7 share to 28.5%.
 set west_m7_pairs 2
 set west_m5_pairs 16
+# A row end beside a macro halo or at the core edge gets a narrow M5 strap of
+# each net whose nearest strap lies farther than the reach from it.
+set edge_m5_width 0.216
+set edge_reach 1.0
 
 # IR drop is judged at the typical corner with the macros at their stated power.
 # Until a workload gives the cells' power, they take the planning figure.
@@ -116,7 +120,9 @@ set eco_hold_endpoints 250 ;# under the margin in some mode and corner, most
 # that sign-off must see, which covers the widest gap with 1 ps to spare.
 set eco_hold_margin 11 ;# ps, both modes, every corner
 set eco_corners {SS TT FF}
-set eco_rounds 4
+# A buffer at one SRAM's address pin lightens the net that the profile banks
+# share, so the other banks' pins can fall under the margin a round later.
+set eco_rounds 6
 set eco_slack_noise 0.5 ;# ps of functional slack that rerouting may cost
 set clock_max_skew 30
 set clock_max_slew 50
