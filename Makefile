@@ -36,8 +36,7 @@ all: place
 # contents change, so neither a touch nor a new copy of equal files reruns it.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(INPUTS_$*)) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; sha256sum $(sort $(INPUTS_$*)) | sha256sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 # TECHNOLOGY
 KIT_CELL_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -193,13 +192,14 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # ECO
-# Hold repair under the shift constraints on the routed database, then the
-# functional report of the result.
+# Hold repair in both modes on the routed database, judged in a session of its
+# own for each mode and corner, then the functional report of the result.
 INPUTS_eco = $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/eco.tcl flow/eco_report.tcl flow/report.tcl \
     flow/clock_report.tcl flow/checks.tcl $(BUILD)/6_route.odb
 eco: $(BUILD)/final.def
 $(BUILD)/final.def: $(STAMPS)/eco.sum
-	SDC_FILE=constraints/shift.sdc $(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+	SDC_FILE=constraints/shift.sdc FUNC_SDC_FILE=$(SDC_FILE) ECO_SESSION="$(LAYOUT)" $(LAYOUT) flow/eco.tcl 2>&1 \
+	    | tee $(BUILD)/7_eco.log
 	$(LAYOUT) flow/eco_report.tcl 2>&1 | tee $(BUILD)/7_eco_report.log
 
 $(foreach stage,cts route eco,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
@@ -225,7 +225,7 @@ FIGURES := $(CHECKS)/figures.json
 ROUTED_DB = $(BUILD)/7_eco.odb
 ROUTED_DEF = $(BUILD)/final.def
 GDS ?= $(BUILD)/final.gds
-CHECK_STEPS := check-reset-x check-reset-x-netlist check-gating check-cells check-straps check-gds check-idle-power
+CHECK_STEPS := check-reset-x check-reset-x-netlist check-reset-x-routed check-gating check-cells check-straps check-gds check-idle-power
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -248,6 +248,11 @@ check-reset-x-netlist: $(NETLIST)
 	python3 scripts/check_reset_x.py --log $(CHECKS)/reset_x_netlist/sim.log \
 	    --result $(CHECKS)/reset_x_netlist/result.txt --key reset_unknown_outputs_netlist --figures $(FIGURES)
 
+check-reset-x-routed: $(ROUTED_DEF)
+	DATABASE=$(ROUTED_DB) $(RESET_SIM) routed $(CHECKS)/reset_x_routed
+	python3 scripts/check_reset_x.py --log $(CHECKS)/reset_x_routed/sim.log \
+	    --result $(CHECKS)/reset_x_routed/result.txt --stitched --key reset_unknown_outputs_routed --figures $(FIGURES)
+
 check-gating: $(ROUTED_DEF)
 	python3 scripts/check_clock_gating.py --netlist $(NETLIST) --def $(ROUTED_DEF) --lefs $(PLATFORM_LEFS) \
 	    --figures $(FIGURES)
@@ -266,10 +271,16 @@ check-idle-power: $(ROUTED_DEF)
 	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
 	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)
 
-# PICTURE OF THE ROUTED LAYOUT
-picture: $(BUILD)/final.png
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture_final.tcl
-	LEFS="$(PLATFORM_LEFS)" $(PICTURE) flow/picture_final.tcl 2>&1 | tee $(BUILD)/7_picture.log
+# PICTURES
+# The placement by unit, with macros, channels, M7 straps and pin sides and no
+# wires, and the routed layout, both about 800 px wide, into the documents.
+IMAGES ?= doc/images
+picture: $(BUILD)/final.def
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py --def $(BUILD)/final.def \
+	    --lefs $(filter-out %/tech7.lef,$(PLATFORM_LEFS)) --out $(IMAGES)/placement_by_unit.png 2>&1 \
+	    | tee $(BUILD)/7_picture.log
+	LEFS="$(PLATFORM_LEFS)" IMAGE=$(IMAGES)/routed_layout.png $(PICTURE) flow/picture_final.tcl 2>&1 \
+	    | tee -a $(BUILD)/7_picture.log
 
 # IR ESTIMATE
 # The routed layout's static drop with the requirements' macro power, which
@@ -279,19 +290,49 @@ ir-estimate: $(BUILD)/final.def
 	$(LAYOUT) flow/ir_estimate.tcl 2>&1 | tee $(BUILD)/7_eco_ir.log
 
 # HAND-OFF VIEWS
-# Timing models at SS and FF, each from a session of its own, the LEF abstract
-# and netlist of the routed database, and copies of the GDS, SPEF and SDC.
-INPUTS_handoff = $(LAYOUT_SCRIPTS) flow/handoff.tcl $(BUILD)/final.def $(BUILD)/final.gds constraints/shift.sdc
+# From the routed database that sign-off judges: the LEF abstract and netlist,
+# stand-alone constraints of both modes and a timing model at each corner, each
+# corner in a session of its own, and copies of the GDS, SPEF and technology
+# script. The LEF check and the model's comparison with the block run last, and
+# the manifest names the commit and RUN.
+RUN ?= local
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := gds:prs_engine.gds lef:prs_engine.lef netlist:prs_engine.v spef:prs_engine.spef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),sdc_$(mode)_$(corner):prs_engine_$(mode)_$(corner).sdc) \
+        model_$(corner):prs_engine_$(corner).lib sdc_instance_$(corner):prs_engine_instance_$(corner).sdc) \
+    technology:make_tech7.py technology_note:technology.txt lef_check:lef_check.txt \
+    model_comparison:model_comparison.txt
+INPUTS_handoff = $(LAYOUT_SCRIPTS) flow/handoff.tcl flow/handoff_compare.tcl constraints/shift.sdc \
+    scripts/check_lef.py scripts/make_tech7.py $(BUILD)/final.def $(BUILD)/final.gds
 handoff: $(BUILD)/handoff/done
 $(BUILD)/handoff/done: $(STAMPS)/handoff.sum
-	mkdir -p $(@D)
-	for corner in slow fast views; do \
-	    HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/$$corner.log || exit 1; \
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	HANDOFF_STEP=views HANDOFF_CORNER=ss $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/logs/views.log
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        HANDOFF_STEP=sdc HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/$$mode.sdc RUN=$(RUN) \
+	            $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/logs/sdc_$${mode}_$$corner.log || exit 1; \
+	    done; \
+	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl 2>&1 \
+	        | tee $(@D)/logs/model_$$corner.log || exit 1; \
 	done
 	cp $(BUILD)/final.gds $(@D)/prs_engine.gds
 	cp $(BUILD)/7_eco.spef $(@D)/prs_engine.spef
-	cp $(SDC_FILE) $(@D)/prs_engine_func.sdc
-	cp constraints/shift.sdc $(@D)/prs_engine_shift.sdc
+	cp scripts/make_tech7.py $(@D)/make_tech7.py
+	failed=""; \
+	python3 scripts/check_lef.py --lef $(@D)/prs_engine.lef --netlist $(@D)/prs_engine.v \
+	    --tech $(PLATFORM_DIR)/tech7.lef --def $(BUILD)/final.def | tee $(@D)/lef_check.txt || failed="$$failed lef"; \
+	HANDOFF_SIDE=block $(LAYOUT) flow/handoff_compare.tcl 2>&1 | tee $(@D)/logs/compare_block.log \
+	    && HANDOFF_SIDE=model RUN=$(RUN) $(LAYOUT) flow/handoff_compare.tcl 2>&1 | tee $(@D)/logs/compare_model.log \
+	    || failed="$$failed model"; \
+	commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain -- . ':!runs/signoff.csv')" || echo -dirty); \
+	for view in $(HANDOFF_VIEWS); do \
+	    test -e $(@D)/$${view#*:} || { echo "handoff: $${view#*:} is missing" >&2; failed="$$failed $${view%%:*}"; }; \
+	    printf '%-18s %-30s %s %s\n' $${view%%:*} $${view#*:} $$commit $(RUN) >> $(@D)/manifest.txt; \
+	done; \
+	test -z "$$failed" || { echo "handoff failed:$$failed"; exit 1; }
 	touch $@
 $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 
@@ -300,15 +341,32 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # checks. Every step runs, and the target fails at the end if any step did.
 SIGNOFF_STEPS := signoff-run checks ir-estimate scan-shift equivalence-routed handoff
 
+# The sign-off run goes side by side with the project's checks, which take
+# about 40 minutes one after the other, each step with a log of its own. Each
+# make writes its stage stamps through a file of its own first.
 signoff: gds
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p $(BUILD)/signoff_steps; \
+	rm -f $(BUILD)/signoff_steps/verdicts.txt; \
+	for step in signoff-run "$(filter-out signoff-run,$(SIGNOFF_STEPS))"; do \
+	    ( for target in $$step; do \
+	        echo "=== $$target"; \
+	        $(MAKE) --no-print-directory $$target > $(BUILD)/signoff_steps/$$target.log 2>&1 \
+	            && echo "passed $$target" >> $(BUILD)/signoff_steps/verdicts.txt \
+	            || echo "failed $$target" >> $(BUILD)/signoff_steps/verdicts.txt; \
+	    done ) & \
 	done; \
-	count=$(words $(SIGNOFF_STEPS)); bad=$$(echo $$failed | wc -w); \
-	echo "signoff: $$((count - bad)) passed, $$bad failed"; \
-	test -z "$$failed" || { echo "failed steps:$$failed"; exit 1; }
+	wait; \
+	for step in $(SIGNOFF_STEPS); do \
+	    grep -q -x "passed $$step" $(BUILD)/signoff_steps/verdicts.txt || echo "failed $$step"; \
+	done > $(BUILD)/signoff_steps/failed.txt; \
+	bad=$$(wc -l < $(BUILD)/signoff_steps/failed.txt); \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - bad )) passed, $$bad failed"; \
+	test $$bad -eq 0 || { cat $(BUILD)/signoff_steps/failed.txt; exit 1; }
+
+# The whole run takes about 80 minutes on ten cores. RECORD=1 writes its
+# figures to runs/signoff.csv and RELEASE=1 applies the release bars.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff-run: $(BUILD)/final.gds
-	$(SIGNOFF) run signoff/prs_engine.toml -j 4 --out build/signoff/full 2>&1 | tee build/signoff_full.log
+	$(SIGNOFF) run signoff/prs_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/full 2>&1 | tee build/signoff_full.log

@@ -259,10 +259,16 @@ The divider gates are never forced open. A forced-open gate would run
 subsystem keep their 1.48 ns timing. The phase runs on through a core reset,
 so the half-rate logic sees ``half_rst`` on its own clock. It is cleared for
 one cycle when the synchronized ``core_rst_n`` rises. That gives the phase a
-known value from any start state (a four-state simulation from unknown values
-has no other way to resolve it), fixes the half-rate phase to the end of the
+known value from any start state, fixes the half-rate phase to the end of the
 reset, and can only stretch one period to three core cycles. An assertion in
 ``u_clocks`` checks that the enable is never high in two cycles in a row.
+
+A four-state simulation cannot resolve the phase any earlier. While
+``core_rst_n`` is held low from power-up, every register that is loaded from
+the reset inputs only goes from unknown to a constant, and a cleared register
+stays constant, so nothing can make the phase toggle with a known value. The
+half-rate registers therefore have no known edge in a power-up reset, and the
+report link is kept known without one (see *Reset signals*).
 
 Unit clock gates
 ~~~~~~~~~~~~~~~~
@@ -299,6 +305,12 @@ next rising edge.
    * - ``u_gate_phase``
      - ``phase_clk``
      - ``phase_clk_req | core_rst``
+   * - ``u_fifo.u_write_gate``
+     - FIFO macro ``wclk``, from ``fe_clk``
+     - a write of the macro
+   * - ``u_fifo.u_read_gate``
+     - FIFO macro ``rclk``
+     - a read of the macro
 
 The unit gates are forced open in core reset, because a gated register would
 otherwise never see the reset. The ingress gate is also open while
@@ -312,13 +324,28 @@ enabled by a push, a pop or ``half_rst``. Synthesis inferred no gates for these
 enables, and without them about 2,200 flops ran at half rate between
 occasions.
 
+The FIFO macro's two gates open only for an edge that writes or reads it (see
+*Ingress crossing*). Their enables are not forced open in reset, since the
+macro holds no state that a reset must clear.
+
 Reset signals
 ~~~~~~~~~~~~~
 
-Both reset ports are synchronized in each domain that needs them. Every
-register resets synchronously, since no scan flip-flop of the kit has an
-asynchronous reset. The sequencing registers themselves have no reset. Each
-of them takes a known value while the reset ports are low.
+Both reset ports are synchronized in each domain that needs them. Registers
+reset synchronously, since no scan flip-flop of the kit has an asynchronous
+reset. The sequencing registers themselves have no reset. Each of them takes
+a known value while the reset ports are low.
+
+Three flip-flops are the exception, DFFASRHQNx1 cells whose clear comes from
+``core_rst_n``. ``rpt_valid`` in ``u_config.u_formatter`` is cleared by
+``link_rst_n`` without a clock, because ``half_clk`` may have no known edge
+before ``core_rst_n`` rises (see *Half-rate divider*). ``link_rst_n`` comes
+from ``u_link_reset_sync``, whose two stages are cleared by the port and
+released on ``core_clk``. The release comes while ``half_rst`` is still high,
+so ``rpt_valid`` is then held low by its synchronous reset until the report
+unit has been reset on known half-rate edges. ``rpt_data`` and ``rpt_last``
+are their registers masked with ``rpt_valid``, so the link shows zeros
+whenever ``rpt_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +371,14 @@ of them takes a known value while the reset ports are low.
      - ``fe_rst_n`` alone
      - parser (the occasion in flight is aborted), FIFO read side
    * - ``half_rst``
-     - core_clk, launched on the divider's enable
+     - core_clk, raised with ``core_rst`` and released on the divider's enable
      - ``core_rst_n``, until ``HALF_RESET_EDGES`` (3) half-rate edges after
        the core side leaves reset
      - ``u_config``
+   * - ``link_rst_n`` (low)
+     - cleared by ``core_rst_n`` without a clock, released on core_clk
+     - ``core_rst_n``, until two core edges after it rises
+     - ``rpt_valid``
 
 ``fe_rst_core`` and ``core_rst`` are never both high. A core reset that comes
 while ``fe_rst_core`` is high takes over from it, and a front-end reset that
@@ -362,6 +393,9 @@ comes during a core reset only lengthens the core reset.
    * - ``u_core_port_sync``
      - core_clk
      - ``core_rst_n``
+   * - ``u_link_reset_sync``
+     - core_clk
+     - ``core_rst_n``, into the clear of both stages
    * - ``u_core_port_fe_sync``
      - fe_clk
      - ``core_rst_n``
@@ -386,6 +420,8 @@ comes during a core reset only lengthens the core reset.
 
 Every synchronizer has two stages, and its first stage is ``stage1_q``. The
 two pointer synchronizers are cleared with their side of the FIFO.
+``u_link_reset_sync`` is a reset synchronizer, in which the port clears both
+stages at once and a constant 1 is shifted in after it rises.
 
 Reset entry
 ~~~~~~~~~~~
@@ -476,10 +512,12 @@ Power-up
 The sequencing registers start unknown. With both ports low together for at
 least 8 ``fe_clk`` cycles and both clocks running, every one of them is known
 before either port rises. The divider's phase is known from the clear that
-follows the rise of ``core_rst_n``. A four-state simulation of ``u_clocks`` and
-``u_fifo`` resolved every control signal with ``core_rst_n`` low for 24 core
-cycles at power-up and left them unknown with 16, against the 44 core cycles
-that 8 ``fe_clk`` cycles give. Until the synchronizers have filled,
+follows the rise of ``core_rst_n``, and ``half_rst`` from the core edge at
+which ``core_rst`` rises. ``rpt_valid`` is low from the moment the port is
+low. A four-state simulation of ``u_clocks`` and ``u_fifo`` resolved every
+control signal with ``core_rst_n`` low for 24 core cycles at power-up and left
+them unknown with 16, against the 44 core cycles that 8 ``fe_clk`` cycles
+give. Until the synchronizers have filled,
 ``ing_ready`` is unknown, so the sender keeps ``ing_valid`` low until both ports
 have risen once.
 
@@ -501,9 +539,9 @@ bits wide, binary in their own domain and Gray-coded into the other.
 * Read side. A word is read from the macro when the FIFO is not empty and the
   output queue can take it whatever ``fifo_ready`` does. The macro's output
   is registered on ``rclk``, so the word arrives one cycle after the read,
-  together with its flag from the flop column. The output queue has three
-  entries, and entry 0 drives ``fifo_valid``, ``fifo_data`` and
-  ``fifo_last``. Three entries let a beat leave in every cycle with
+  together with its flag from the flop column, and is taken into the queue on
+  the edge after the read. The output queue has three entries, and entry 0
+  drives ``fifo_valid``, ``fifo_data`` and ``fifo_last``. Three entries let a beat leave in every cycle with
   ``fifo_ready`` kept off the macro pins and the pointers, because a read is
   issued while one word is in the queue and one is on its way.
 * A beat that moved at ``fe_clk`` edge n is written at edge n+1 together with
@@ -512,12 +550,18 @@ bits wide, binary in their own domain and Gray-coded into the other.
 * Reset. ``fe_rst`` clears the write pointer, the write request and
   ``ing_ready``. ``core_rst`` or ``fe_rst_core`` clears the read pointer, the
   read in flight and the queue, so the beats still in the FIFO are dropped.
+* Clocks. ``wclk`` and ``rclk`` come from ``u_write_gate`` on ``fe_clk`` and
+  ``u_read_gate`` on ``core_clk``, each enabled by the macro's own write or
+  read enable, so a macro clock pin switches only at an edge that writes or
+  reads. The read port therefore keeps its word until the next read, which
+  is later than the one edge at which the queue takes it.
 * Scan. The macro's write and read enables are held off while ``scan_en`` is
-  high, so shifting patterns do not write the macro.
+  high, so shifting patterns neither write nor read the macro. Both gates are
+  open in shift mode, as every gate is.
 * The macro's bit mask is tied high, so every write replaces the whole word.
   Its model (``tb/macros/fakeregfile_64x64.sv``) makes the output unknown at a
   read-clock edge without a read, since its Liberty view gives the output an
-  arc from every ``rclk`` edge. The FIFO never uses the output then.
+  arc from every ``rclk`` edge. Such an edge comes only in shift mode.
 
 Assertions in ``u_fifo`` check that no beat moves while ``fe_rst``,
 ``core_rst`` or ``fe_rst_core`` is high, that a write never overruns the
@@ -554,6 +598,47 @@ registers' mean arrival at SS. A few endpoints that still miss hold in shift
 mode after routing get delay buffers in the ECO stage. In functional mode
 fe_clk is asynchronous, and its port budgets count from its own mean arrival,
 so the added latency costs nothing there.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop becomes a scan flop after the floorplan, and the chains are
+stitched after a first global placement. SDFH has only ``QN`` and stores its
+scan input inverted, so a chain of odd length returns the complement of what
+entered it.
+
+* Chains. There are 16, one for each ``scan_in`` and ``scan_out`` pair, and
+  their lengths differ by one flop at most. The flops are cut into 16
+  vertical strips of equal count from west to east, and each chain runs up
+  the west half of its strip and down the east half in bands, so that both
+  of its ends lie near the scan pins on the south edge.
+* Ends. In functional mode the scan ports are timed against ``core_clk``, so
+  every chain begins and ends on a flop of ``core_clk`` itself and not of
+  ``half_clk``.
+* Front-end flops. The ``fe_clk`` flops of ``u_fifo`` and ``u_clocks`` all go
+  into the chain whose strip holds their median. They form one segment
+  inside that chain, entered where the detour is shortest, with a lockup
+  latch (``scan_lockup_*``) on each side. Each latch takes the clock of the
+  flop before it, so in shift mode the two trees may differ by up to half a
+  shift period without losing a bit. The ``core_clk`` flops on both sides of
+  the segment are on ``core_clk`` itself, because the functional constraints
+  bound paths between ``fe_clk`` and ``core_clk`` only.
+* Synchronizers. A synchronizer's first stage may drive only its second stage
+  and the next scan flop. No chain ends on one, and none is followed by a
+  lockup latch or a scan multiplexer.
+* Asynchronous set and clear. The kit has no scan flop with either, so a
+  ``DFFASRHQNx1`` keeps its cell and gets a scan multiplexer (``AO22x1`` with
+  ``scan_en`` and its inverse) in front of ``D``. It is chained by ``QN`` as
+  SDFH is. Its ``SETN`` and ``RESETN`` are ORed with ``scan_en`` unless they
+  are tied high, because the clear of the report link comes from a
+  synchronizer that is itself on a chain and would toggle while shifting.
+
+We considered the other way out of the functional-mode miss at the two scan
+inputs, which was to time each scan port against the clock of its chain's
+first flop. We kept one clock for all scan ports instead. The constraints then
+do not depend on the result of stitching (synthesis reads them before any
+chain exists), and every passage between the trees stays inside a chain,
+behind a lockup latch in either direction.
 
 Ingress arithmetic
 ------------------
@@ -1592,6 +1677,22 @@ on the routed layout. The macros' M4 supply bars are tied to the M5 straps that
 cross them. V6 cuts use a pitch of 0.34 by 0.08 um, since stacked cuts at the
 default pitch break the cut spacing rule.
 
+Near the west edge the grid has extra straps, halfway between the regular
+ones: two VDD/VSS pairs on M7 over the FIFO and 16 pairs on M5 over the first
+58 um of the core. They serve the FIFO, which draws its power at mid-height on
+that edge, with grid on one side of it only and about 90 um from the nearest
+strap ends. Without them, sign-off's IR check found the largest drop of both
+rails at the FIFO (VDD 3.63%, VSS 3.04%, run signoff-r3). Most of that drop
+lies in the straps between the FIFO and the strap ends, not in its own vias:
+an IR run of the same placement with lossless M4 bars and V4 cuts took less
+than a tenth of it off (run grid-r1). Each extra M7 strap blocks 11 more
+tracks, so the M7 share rises to 28.5% by the settings. The extra M5 straps
+also cross the FIFO's M4 bars, which gives each bar three or four vias to each
+net. Moving the FIFO to the south-west corner would shorten its way to the strap
+ends as well, but in a placement without scan stitching it cost the ingress
+paths about 20 ps and the placed wire length 5% (run grid-r1), so it stays at
+mid-height.
+
 The limit is 3% of 0.7 V, 21 mV, on each rail at the typical corner. The macros
 draw 41 mW (eight 3.0 mW, eight 2.0 mW and 1.0 mW), and until a workload gives
 the cells' power they take a planning figure of 20 mW spread by cell area. The
@@ -1599,6 +1700,79 @@ grid was sized by an IR run at the floorplan (macros alone: VDD 1.31%, VSS
 1.23%) and checked after placement with the cells (VDD 2.27%, VSS 1.96%, run
 lanes-2). These figures rest on the SRAMs' stated power and the planning
 figure, so they are estimates.
+
+Sign-off's IR check adds those figures to the macros' Liberty power at the
+bench's workload, which gives the FIFO 5.4 mW while its clock pins switch on
+every cycle. With the west-edge straps it reads the FIFO at 18.8 mV on VDD
+(2.69%, against 25.4 mV before) and 16.1 mV on VSS (2.30%, the worst of that
+rail), but VDD still fails at 21.2 mV (3.03%) at a clock leaf buffer of 33 uW
+beside store bank 5 (run grid-r1). That buffer sits on a row piece whose
+nearest VDD strap is 3.6 um away, since the strap over the bank's edge is cut
+with its halo, and the rails and their via stacks add about 4 mV to the 17 mV
+that the grid drops at that height.
+
+Row ends
+~~~~~~~~
+
+The same holds at every row piece that ends at a macro halo or at the core
+edge. The regular straps fall wherever the macro positions leave them, so an
+end could lie up to 4.4 um of rail from its nearest strap of one net (VDD 3.7
+um beside store bank 5, 4.2 um beside bank 7, 3.8 um at the east core edge).
+A regular strap that reaches into the halo does not help either, because pdngen
+keeps few or none of its via stacks to the rails there.
+
+We therefore give such an end a narrow M5 strap (0.216 um) for each net that
+has no strap lying wholly outside the halo within 1 um of the end. The strap
+starts 0.1 um inside the end and keeps 0.3 um from every other strap, since
+pdngen left out straps that were only 0.1 um from another one. Where a regular
+strap stands at the end, the new one is moved past it, by at most 2 um. The
+grid script finds the ends from the placed macros, so the straps follow any
+move of the macros. The present floorplan gets 30 of them, all full height,
+which takes about 4% more of the M5 tracks and leaves the M6 and M7 shares
+unchanged. Ends among the west-edge straps have no room for another one, so
+the west core edge and four ends beside store banks 0 and 1 keep up to 3.1 um
+of rail.
+
+The flow's IR estimate of the routed layout before the ECO stage (run
+grid-r2) was read twice, once as ``make ir-estimate`` computes it and once with 33 uW, the power of
+the leaf buffer that sign-off found, given to the cell nearest each of the 30
+row ends. The local part of the drop is the drop at that cell less the median
+drop of the cells within 3 um of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without row-end straps
+     - with row-end straps
+   * - estimate, worst VDD / VSS
+     - 16.7 / 14.5 mV
+     - 15.9 / 13.9 mV
+   * - estimate with the row-end probes, worst VDD / VSS
+     - 21.9 / 18.6 mV
+     - 16.8 / 14.7 mV
+   * - probe beside store bank 5 (east), VDD drop and its local part
+     - 15.7 and 5.2 mV
+     - 6.7 and 0.6 mV
+   * - largest local part at the ends east of the west straps, VDD / VSS
+     - 6.0 / 6.9 mV
+     - 2.8 / 2.8 mV
+   * - FIFO, worst estimate VDD / VSS
+     - 12.3 / 10.0 mV
+     - 12.3 / 10.0 mV
+   * - M7 and M6 strap shares of the routed tracks
+     - 28.1% and 17.9%
+     - 28.1% and 17.9%
+   * - core_clk setup slack at SS after routing
+     - +18.0 ps
+     - +34.5 ps
+
+Both layouts come from the same netlist. The one with the straps was placed,
+clocked and routed again after the new grid stage, so part of the timing
+difference is placement noise. The estimate spreads the cell power by
+area and reads about 25% above sign-off, so these figures compare the two
+grids and do not predict sign-off's result. The feed points stay on the M7
+strap ends and did not change.
 
 Timing budget
 -------------
@@ -1639,6 +1813,6 @@ test that can catch them at the ports:
   and the interface specification requires at least 8 ``fe_clk`` cycles. A
   direct copy of the fault, with the rate's reset removed, fails the bench's
   ``core_reset`` run at the read-back of stream 0's rate.
-* ``rtl/prs_fifo.sv:129``, the FIFO macro's read enable stuck at 1. The macro
-  is then read on every core cycle, but its output is taken only when a read
+* ``rtl/prs_fifo.sv:131``, the FIFO macro's read enable stuck at 1. The macro
+  is then clocked and read on every core cycle, but its output is taken only when a read
   was issued, so the fault costs power and changes no port.

@@ -70,7 +70,7 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset port is taken into a two-stage synchronizer in each domain"
+reason = "the core reset port is taken into a two-stage synchronizer in each domain, and clears both stages of the report link's reset synchronizer, which release on core_clk"
 
 [[crossing]]
 scheme = "reset"
