@@ -137,7 +137,9 @@ report_clocks 5_cts_unrepaired
 
 # DESIGN REPAIR
 # The divider's enable now runs to the gates on the east edge.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # TIMING REPAIR

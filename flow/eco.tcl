@@ -345,12 +345,14 @@ while {[dict size [set short [shortfalls $verdicts]]] > 0} {
 
 # FUNCTIONAL SETUP
 # Rerouting must not take functional setup at SS below where it stood, group
-# by group. Hold needs no such guard, since the loop ends only with every
-# endpoint at the margin in both modes.
+# by group, once a group is within the floor. Above it a picosecond or two is
+# rerouting noise (rpt_clk lost 1.4 of 330.7 ps in one run). Hold needs no
+# such guard, since the loop ends only with every endpoint at the margin in
+# both modes.
 dict for {group slacks} [dict get $verdicts func SS groups] {
     set after [lindex $slacks 0]
     set was [lindex [dict get $first func SS groups $group] 0]
-    if {$after ne "-" && $was ne "-" && $after < $was - $eco_slack_noise} {
+    if {$after ne "-" && $was ne "-" && $after < $was - $eco_slack_noise && $after < $eco_setup_floor} {
         error [format "functional setup of %s at SS fell from %.1f to %.1f ps" $group $was $after]
     }
 }

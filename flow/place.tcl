@@ -61,7 +61,9 @@ foreach port [$block getBTerms] {
 
 # DESIGN REPAIR
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # TIMING REPAIR

@@ -36,7 +36,9 @@ stop_on_overflow $congestion_report
 # repair moves are placed and their nets routed again.
 estimate_parasitics -global_routing
 report_stage 6_global_route_unrepaired
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set congestion_report $report_dir/6_global_route_repair_congestion.rpt

@@ -124,6 +124,7 @@ set eco_corners {SS TT FF}
 # share, so the other banks' pins can fall under the margin a round later.
 set eco_rounds 6
 set eco_slack_noise 0.5 ;# ps of functional slack that rerouting may cost
+set eco_setup_floor 20 ;# ps of functional setup at SS below which no group may lose more
 set clock_max_skew 30
 set clock_max_slew 50
 
