@@ -23,14 +23,37 @@ set groups {
     "reset inputs"    -from {core_rst_n fe_rst_n}
 }
 
-# Worst slack of the paths from or to a group's ports, in ps
+# The reset ports' bound ignores clock latency, and the model's arcs at the
+# reset synchronizers carry the block's own clock latency, so the model reads
+# them about one insertion delay better. Their row is printed and not judged;
+# the integration notes give the block's figure.
+set unjudged {"reset inputs"}
+
+# Worst slack of the paths from or to a group's ports, in ps, or "none" where
+# the constraints time no such path (the resets have no hold check)
 proc worst_slack {direction ports delay} {
     set ends [find_timing_paths $direction [get_ports $ports] -path_delay $delay \
         -group_path_count 100000 -endpoint_path_count 1]
     if {![llength $ends]} {
-        error "no $delay path $direction $ports"
+        return none
     }
     return [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+}
+
+# Gap of the model's slack to the block's, "none" where neither times the
+# path, and an error where only one of them does
+proc slack_gap {group kind block model} {
+    if {$block eq "none" && $model eq "none"} {
+        return none
+    }
+    if {$block eq "none" || $model eq "none"} {
+        error "$group: $kind is timed in one of the block ($block) and the model ($model) only"
+    }
+    return [expr {$model - $block}]
+}
+
+proc figure {value} {
+    return [expr {$value eq "none" ? "none" : [format %.1f $value]}]
 }
 
 foreach library [corner_libraries SS] {
@@ -98,14 +121,24 @@ foreach {group direction ports} $groups {
     lassign $found - block_setup block_hold
     set model_setup [worst_slack $direction $ports max]
     set model_hold [worst_slack $direction $ports min]
-    set setup_gap [expr {$model_setup - $block_setup}]
-    set hold_gap [expr {$model_hold - $block_hold}]
-    set pass [expr {$setup_gap <= $optimism && $hold_gap <= $optimism && $setup_gap >= -$pessimism && $hold_gap >= -$pessimism}]
-    if {!$pass} {
+    set setup_gap [slack_gap $group setup $block_setup $model_setup]
+    set hold_gap [slack_gap $group hold $block_hold $model_hold]
+    set pass 1
+    foreach gap [list $setup_gap $hold_gap] {
+        if {$gap ne "none" && ($gap > $optimism || $gap < -$pessimism)} {
+            set pass 0
+        }
+    }
+    if {$group in $unjudged} {
+        set verdict "not judged"
+    } elseif {$pass} {
+        set verdict PASS
+    } else {
+        set verdict FAIL
         incr failed
     }
-    lappend rows [format "%-16s %9.1f %9.1f %7.1f %9.1f %9.1f %7.1f  %s" $group $block_setup $model_setup $setup_gap \
-        $block_hold $model_hold $hold_gap [expr {$pass ? "PASS" : "FAIL"}]]
+    lappend rows [format "%-16s %9s %9s %7s %9s %9s %7s  %s" $group [figure $block_setup] [figure $model_setup] \
+        [figure $setup_gap] [figure $block_hold] [figure $model_hold] [figure $hold_gap] $verdict]
 }
 
 set table $handoff_dir/model_comparison.txt
