@@ -1,6 +1,6 @@
 # Tool commands of the project's own checks, in the build folder
 
-# Four-state reset run: RTL or NETLIST, then the run's folder
+# Four-state reset run: rtl, netlist or routed, then the run's folder
 RESET_SIM := tools/reset_sim.sh
 
 # Activity of the workload's full-load and idle windows on the placed netlist,
