@@ -364,7 +364,8 @@ signoff: gds
 	test $$bad -eq 0 || { cat $(BUILD)/signoff_steps/failed.txt; exit 1; }
 
 # The whole run takes about 80 minutes on ten cores. RECORD=1 writes its
-# figures to runs/signoff.csv and RELEASE=1 applies the release bars.
+# figures to runs/signoff.csv, and RELEASE=1 applies the release bars, which
+# compare the figures with that record, so the two go in runs of their own.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 

@@ -1605,6 +1605,47 @@ direction of M7. The outline was fixed at RTL freeze, from the synthesized
 area of the frozen RTL (commit 88a1a47), as 670 rows of 5,065 sites, and the
 floorplan script now takes those counts from the settings.
 
+Size
+~~~~
+
+The requirements estimate about 80,000 placed instances. That figure counts
+logic only. At LANES = 2 synthesis gives 79,942 standard cells (run signoff-r4,
+commit cb92886), which is the estimate. The routed layout of the same run
+places 103,496 instances without the macros and fill, and the rest comes from
+the layout's own cells, counted by the names that each stage gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - made by
+   * - logic
+     - 78,483
+     - synthesis, after the scan swap and design repair
+   * - taps and row end caps
+     - 8,889
+     - floorplan
+   * - hold buffers
+     - 7,602
+     - timing repair after the clock trees and on global routes, and the ECO
+       stage (224)
+   * - repair buffers
+     - 6,991
+     - design and setup repair, the scan enable tree among them
+   * - clock tree buffers
+     - 1,358
+     - clock tree stage, with the fe_clk balance buffers
+   * - port buffers
+     - 169
+     - placement
+   * - scan latches and reset gates
+     - 4
+     - scan stitching
+
+Which paths the 7,378 hold buffers of the clock tree and routing stages serve
+was not broken down.
+
 Macros
 ~~~~~~
 
