@@ -9,10 +9,8 @@ the routed database of the ECO stage, which is the layout whose DEF and GDS
 sign-off judges. The manifest in that folder gives each file with the commit
 and the run that made it (``RUN``, default ``local``).
 
-The figures below come from run ``local`` of ``make handoff`` on commit
-11e6b89 with uncommitted changes, on the routed layout that ``make gds`` built
-at that commit. A figure that only the release sign-off run can give is left
-as *(figure from the release run)*.
+The figures below come from run signoff-r4, a ``make signoff`` from a clean
+checkout of commit cb92886, whose hand-off step wrote the files named here.
 
 Views
 -----
@@ -55,7 +53,7 @@ The die is 277.83 x 185.22 um and the core lies eight rows (2.16 um) inside
 it on every side. Every signal pin is a 0.024 x 0.084 um shape on the die edge.
 The floorplan places the pins where the interface specification puts them, and
 the LEF check finds every one of the 172 ports on its side. The table is taken
-from ``prs_engine.lef`` of run ``local``. Positions are along the edge, from
+from ``prs_engine.lef`` of run signoff-r4. Positions are along the edge, from
 the south-west corner.
 
 .. list-table::
@@ -70,33 +68,35 @@ the south-west corner.
      - M4
      - ``ing_valid``, ``ing_last``, ``ing_ready``, ``ing_data[63:0]``
      - 67
-     - y 62.51 to 101.29
+     - y 13.45 to 100.81
    * - east
      - M4
      - ``rpt_clk``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``,
        ``rpt_data[63:0]``
      - 68
-     - y 51.47 to 81.42
+     - y 46.19 to 81.61
    * - south
      - M5
      - ``core_clk``, ``fe_clk``, ``core_rst_n``, ``fe_rst_n``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - 37
-     - x 2.84 to 100.24
+     - x 3.18 to 100.24
    * - north and south
      - M7
-     - ``VDD`` (53 straps), ``VSS`` (54 straps)
-     - 214
+     - ``VDD`` (55 straps), ``VSS`` (56 straps)
+     - 222
      - x 2.66 to 274.02
 
-The west pins keep clear of the FIFO macro, which is flush with the west edge,
-and the south pins keep clear of the profile banks along the south-east.
+The FIFO macro stands against the west core edge at mid-height, beside the
+ingress pins, and the south pins lie west of the profile banks along the
+south-east.
 
 Supplies
 --------
 
 VDD and VSS run north to south on M7 as 0.544 um straps, a VDD and VSS pair
-every 5.12 um, and each strap is a supply pin at both of its ends
+every 5.12 um with two more pairs over the west edge, and each strap is a
+supply pin at both of its ends
 (0.544 x 0.032 um on the north and south edges). With nothing above M7, the
 chip feeds the block only there, and it must reach every strap at both ends.
 The block's static drop is computed with these ends as the only sources, so
@@ -147,10 +147,10 @@ Clocks
 from a gate of its own, enabled with the divider's enable, so it has the
 waveform of ``half_clk`` and times the report link at its pin. The report
 link's budgets are 740 ps (input and output delay, most) against ``rpt_clk``
-at the pin. On the routed layout at SS the block meets them with 91.4 ps of
-setup and 249.4 ps of hold slack from ``rpt_ready``, and 354.5 ps of setup and
-93.7 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
-``local``, ``model_comparison.txt``). Hold at FF is judged by sign-off.
+at the pin. On the routed layout at SS the block meets them with 190.6 ps of
+setup and 218.7 ps of hold slack from ``rpt_ready``, and 305.8 ps of setup and
+92.2 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
+signoff-r4, ``model_comparison.txt``). Hold at FF is judged by sign-off.
 
 In shift mode the test enable holds the report gate open, and
 ``rpt_clk`` is the scan clock forwarded. The ``fe_clk`` tree is delayed inside
@@ -165,7 +165,10 @@ and each is taken into two-stage synchronizers inside. Each must stay low for
 at least 8 ``fe_clk`` cycles (32.6 ns), and the sender begins after every
 reset with a one-beat NULL packet. The order of entry and release, and what
 each reset clears, are given in section *Resets* of the interface
-specification (``doc/interface.rst``).
+specification. ``rpt_valid`` falls within one ``core_clk`` cycle after
+``core_rst_n`` falls, without a clock edge and at power-up too, and is
+therefore asynchronous to ``rpt_clk`` at that moment: the receiver must
+synchronize it or ignore the link while it holds the block in reset.
 
 Port budgets
 ------------
@@ -225,17 +228,17 @@ block's SDC within 0.001 ps. The reference arrivals were:
      - TT
      - FF
    * - ``fe_clk``
-     - 252.0 to 287.5 ps
-     - 187.1 to 213.0 ps
-     - 149.0 to 169.2 ps
+     - 312.0 to 355.8 ps
+     - 231.5 to 263.8 ps
+     - 184.6 to 209.4 ps
    * - ``core_clk``
-     - 246.2 to 293.7 ps
-     - 190.0 to 221.5 ps
-     - 155.9 to 184.0 ps
+     - 283.9 to 327.1 ps
+     - 212.6 to 248.5 ps
+     - 174.9 to 202.3 ps
    * - scan clock
-     - 248.5 to 290.6 ps
-     - 188.0 to 222.5 ps
-     - 156.8 to 182.0 ps
+     - 282.8 to 329.4 ps
+     - 213.0 to 248.9 ps
+     - 175.0 to 202.7 ps
 
 These numbers hold for this layout only. A new layout gets new files from
 ``make handoff``.
@@ -252,10 +255,12 @@ block has ``half_clk``. A top that uses a model needs those multicycle paths
 too.
 
 ``make handoff`` compares the SS model under ``prs_engine_instance_ss.sdc``
-with the routed block under its own SDC, and fails if any port group's worst
-slack differs by more than 10 ps. A 10 ps gap cannot move a port path by half
-of ``core_clk``'s 22.2 ps setup uncertainty, and it lies above the error of
-interpolating the model's tables. Run ``local`` gave:
+with the routed block under its own SDC, port group by port group, and fails
+if the model reads a group's worst slack more than 5 ps better or more than
+25 ps worse than the block. An optimistic model hides a miss at the top, and
+5 ps covers the error of interpolating the model's tables. The model is
+allowed to be pessimistic up to 25 ps because of the report link (below). Run
+signoff-r4 gave, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -267,75 +272,78 @@ interpolating the model's tables. Run ``local`` gave:
      - hold, model
      - verdict
    * - ingress inputs
-     - 1901.5
-     - 1901.5
-     - 37.5
-     - 37.4
+     - 1888.1
+     - 1888.2
+     - 45.7
+     - 45.6
      - pass
    * - ingress outputs
-     - 1971.1
-     - 1970.8
-     - 94.0
-     - 93.7
+     - 1861.5
+     - 1860.9
+     - 197.3
+     - 197.1
      - pass
    * - report inputs
-     - 91.4
-     - 93.6
-     - 249.4
-     - 230.1
-     - fail
-   * - report outputs
-     - 354.5
-     - 334.4
-     - 93.7
-     - 73.9
-     - fail
-   * - scan inputs
-     - -13.2
-     - 97.7
-     - 43.4
-     - 43.1
-     - fail
-   * - scan outputs
-     - 102.9
-     - 102.6
-     - 60.9
-     - 61.1
+     - 190.6
+     - 184.9
+     - 218.7
+     - 199.7
      - pass
+   * - report outputs
+     - 305.8
+     - 282.1
+     - 92.2
+     - 68.7
+     - pass
+   * - scan inputs
+     - 101.3
+     - 102.6
+     - 42.0
+     - 40.2
+     - pass
+   * - scan outputs
+     - 97.9
+     - 95.7
+     - 61.8
+     - 63.0
+     - pass
+   * - reset inputs
+     - 656.3
+     - 933.6
+     - none
+     - none
+     - not judged
 
-Two limits of the models cause the failures:
+Two limits of the models show here:
 
-* The report link is about 20 ps more pessimistic in the model. The block
-  takes a reconvergence credit of 19.3 ps between the ``half_clk`` launch and
+* The report link is about 20 to 24 ps more pessimistic in the model. The
+  block takes a reconvergence credit between the ``half_clk`` launch and
   ``rpt_clk`` at the port, whose paths share the ``core_clk`` tree up to the
   two gates. The model holds these as separate arcs and cannot give the
   credit.
-* The model is optimistic on the scan inputs whose first register is an
-  ``fe_clk`` flop: ``scan_in[0]`` into ``u_fifo.beat_data_q[15]`` and
-  ``scan_in[1]`` into ``u_clocks.u_core_port_fe_sync.stage1_q``, where the
-  block has -13.2 and -11.9 ps and the model 236.4 and 237.6 ps. Such a path
-  is bounded as a crossing, which ignores the capture clock's latency, but the
-  model holds that latency inside its setup arc. The model's 97.7 ps is the
-  worst scan input into ``core_clk`` flops, where the block has 97.5 ps. The
-  block's miss stands in ``signoff/pending``. The reset ports have the same
-  kind of bound and were not compared.
-
-Paths through the scan inputs or the reset ports must therefore be timed on the
-netlist with the block's SDC files, and the report link read with 20 ps of
-margin in hand.
+* The reset ports read 277 ps better in the model. Their bound ignores clock
+  latency, but the model's arcs at the reset synchronizers carry the block's
+  own clock latency. The row is shown and not judged, and the reset ports
+  have no hold check. Paths from the reset ports must be timed with the
+  block's own SDC and netlist, where they meet the 740 ps bound with 656.3 ps
+  to spare.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,071 and 1,072 flops (17,150 in all), stitched
-by location after global placement. Two lockup latches (``scan_lockup_0`` and
-``scan_lockup_1``) sit where a chain passes from the ``fe_clk`` tree to the
-``core_clk`` tree. The tester drives one 100 MHz clock into both clock ports,
-holds ``scan_en`` high and both reset ports high while the chains shift.
-``scan_en`` also holds every clock gate open. A chain load takes 1,072 shift
-cycles, 10.7 us at 100 MHz. In functional mode ``scan_en`` must be held low,
-and the scan ports carry no meaning. ``scan_out`` is tied low in the RTL and
-driven by the last flop of each chain in the layout.
+The block has 16 scan chains of 1,072 flops (17,152 in all), stitched by
+location after global placement. Every chain begins and ends on a ``core_clk``
+flop, so in functional mode every scan port is timed against ``core_clk``
+alone. The 170 ``fe_clk`` flops form one segment inside chain 0, with a lockup
+latch (``scan_lockup_0_0``, ``scan_lockup_0_1``) on the way in and on the way
+out. The three flops with an asynchronous clear take their scan input through
+a multiplexer, and their clear is held off while ``scan_en`` is high. The
+tester drives one 100 MHz clock into both clock ports, holds ``scan_en`` high
+and both reset ports high while the chains shift. ``scan_en`` also holds every
+clock gate open. A chain load takes 1,072 shift cycles, 10.7 us at 100 MHz.
+In functional mode ``scan_en`` must be held low, and the scan ports carry no
+meaning. ``scan_out`` is tied low in the RTL and driven by the last flop of
+each chain in the layout.
 
 Keep-outs and neighbours
 ------------------------

@@ -1591,6 +1591,13 @@ then zero.
 Floorplan
 ---------
 
+.. image:: images/routed_layout.png
+   :alt: routed layout of run signoff-r4
+
+The routed layout of run signoff-r4 (``make picture``), with the store banks
+along the north edge, the profile banks in the south-east and the FIFO on the
+west edge.
+
 Outline
 ~~~~~~~
 
