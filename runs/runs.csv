@@ -37,3 +37,4 @@ int1,326b9ff+,ECO (failed),18.0,0,1.8,,0,0,,101911,first integrated layout; ECO 
 eco-r2,73b4280,ECO after detailed route,18.0 (sign-off 23.4),0,8.5 (sign-off shift FF),,0,0,,,on int1; both modes at SS TT FF; 174 buffers at 165 endpoints in 4 rounds; sign-off slack 42 of 42 pass; electrical failed on a scan enable slew of 350 ps
 grid-r2,1f8fa1d,detailed route,34.5,0,,,0,0,,,row-end M5 straps; estimated local rail drop beside bank 5 5.2 to 0.6 mV
 signoff-r4,cb92886,sign-off (whole),35.1,0,7.6 (FF),,0,0,14501.6,103496,make signoff from a clean checkout; SIGNOFF PASS with 28 checks; IR 2.66%/2.03%; every project step passed; 85 min at -j 10 for the sign-off step
+release-1,36be2f5 (layout of cb92886),sign-off (whole, release bars),35.1,0,7.6 (FF),,0,0,14501.6,103496,signoff run --release on the layout of signoff-r4; SIGNOFF PASS with 29 checks; record 22 of 22 figures equal; 76 min at -j 10
