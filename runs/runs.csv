@@ -20,21 +20,21 @@ route-r0,1f14e35+,detailed route,23.5,0,-1.9,8.0,0,0,14209.7,99939,no repair on 
 route-r1,1f14e35+,detailed route,29.0,0,7.4,8.0,0,0,14383.4,101412,setup and hold repaired on the global routes; every clock met at SS and FF; 2 min 17 s
 scan-1,f5fa319+,trial route,42.5,0,-12.5,13.2,61362,,13669.6,95055,16 scan chains stitched after global placement with 1 lockup latch; placed HPWL +2.2%; check-flow fails on 32 unconstrained scan endpoints of the functional mode
 power-r1,3277db4,detailed route,16.6,0,5.9,,0,0,14786.5,103379,config unit register and queue gates; idle cell power 21.4% to 6.8% of full load (estimate)
-signoff-r1,88a1a47,sign-off (stopped in drc),met (func),0,-100.0 (shift),,0,0,14593.9,103022,first whole run; lvs wells, shift-mode hold, port buffers, scan port budgets and IR drop failed
-final-1,dba7fff,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,RTL 3277db4; port buffers, fe_clk shift balance (6 buffers), fill, 16 shift-mode hold ECO buffers; every clock met at SS and FF; 7 min 9 s to GDS on 8 threads
+signoff-r1,88a1a47,sign-off (stopped in drc),met (func),0,-100.0 (shift),,0,0,14593.9,103022,"first whole run; lvs wells, shift-mode hold, port buffers, scan port budgets and IR drop failed"
+final-1,dba7fff,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,"RTL 3277db4; port buffers, fe_clk shift balance (6 buffers), fill, 16 shift-mode hold ECO buffers; every clock met at SS and FF; 7 min 9 s to GDS on 8 threads"
 fix-1,37ddc7a+,ECO after detailed route,30.9 (max_delay -21.4),-24.0,6.1,,0,0,,104087,functional scan port budget 0.30 ns in place of 0.37 ns; the new placement needed 31 shift-mode hold buffers and the two scan inputs into fe_clk flops missed by 21.4 ps; rejected
 signoff-r2,dba7fff,sign-off (stopped in drc),-12.1 (func max_delay),-23.8,met,,0,,14607.4,102663,on final-1; all signoff-r1 failures gone; setup/func/SS fails at 2 scan inputs into fe_clk flops; stopped after 72 min with drc at 20 of 107 windows
 ci-2,37ddc7a,ECO after detailed route,28.8,0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; 25 min 14 s beside a whole sign-off run
 ci-3,152040c,ECO after detailed route,28.8 (max_delay -9.5 listed),0,8.6,5.2,0,0,14607.4,102663,clean clone with .ci/run and an empty HOME; 6 of 6 steps passed; routed DEF equal to final-1; 25 min 56 s beside a whole sign-off run
-signoff-r3,152040c,sign-off (whole),-12.1 (func max_delay),-23.8,0.1 (shift TT),,0,0,14348.2,102663,on final-1; SIGNOFF FAIL: gatesim final/test=streams timed out at 20 min; open: ir 3.63%/3.04%, slack (scan inputs), goals; drc and lvs pass; 78 min at -j 10
+signoff-r3,152040c,sign-off (whole),-12.1 (func max_delay),-23.8,0.1 (shift TT),,0,0,14348.2,102663,"on final-1; SIGNOFF FAIL: gatesim final/test=streams timed out at 20 min; open: ir 3.63%/3.04%, slack (scan inputs), goals; drc and lvs pass; 78 min at -j 10"
 gatesim-r1,152040c+,sign-off (gatesim only),,,,,,,,,patience 2; 22 of 22 pass; the routed netlist's 1 ms stream run takes 30 to 31 min
 power-r2,ddc49f8,clock tree,48.3,0,,,,,,,FIFO macro clocks gated; FIFO macro 4.43 to 0.13 mW in the transform window at TT (estimate); core_clk mean insertion 278.1 to 327.5 ps at SS
 reset-r1,7ca84fc,four-state simulation,,,,,,,,,rpt_valid cleared without a clock; RTL 20 of 20 and synthesized netlist 20 of 20 pass the stricter reset run (145 unknown samples before)
 scan-r2,1711efa+,ECO after detailed route,39.9 (sign-off),,21.7 (scan_in FF),,,0,,,chains begin and end on core_clk; functional scan_in setup at SS -12.1 to +93.5 ps in sign-off
 eco-r1,73b4280+,ECO after detailed route,28.8,0,8.7 (sign-off FF),,,0,,,on final-1 with the guard off; shift hold at TT +0.1 to +10.3 ps in sign-off; 39 buffers at 29 endpoints
 grid-r1,b001195+,ECO after detailed route,15.9,0,,,,0,,,west-edge straps; sign-off IR VDD 3.63 to 3.03% (now at a clock buffer beside store bank 5) and VSS 3.04 to 2.30%; M7 28.1%
-int1,326b9ff+,ECO (failed),18.0,0,1.8,,0,0,,101911,first integrated layout; ECO stopped with 156 endpoints under its 11 ps margin, above the limit of 100
+int1,326b9ff+,ECO (failed),18.0,0,1.8,,0,0,,101911,"first integrated layout; ECO stopped with 156 endpoints under its 11 ps margin, above the limit of 100"
 eco-r2,73b4280,ECO after detailed route,18.0 (sign-off 23.4),0,8.5 (sign-off shift FF),,0,0,,,on int1; both modes at SS TT FF; 174 buffers at 165 endpoints in 4 rounds; sign-off slack 42 of 42 pass; electrical failed on a scan enable slew of 350 ps
 grid-r2,1f8fa1d,detailed route,34.5,0,,,0,0,,,row-end M5 straps; estimated local rail drop beside bank 5 5.2 to 0.6 mV
 signoff-r4,cb92886,sign-off (whole),35.1,0,7.6 (FF),,0,0,14501.6,103496,make signoff from a clean checkout; SIGNOFF PASS with 28 checks; IR 2.66%/2.03%; every project step passed; 85 min at -j 10 for the sign-off step
-release-1,36be2f5 (layout of cb92886),sign-off (whole, release bars),35.1,0,7.6 (FF),,0,0,14501.6,103496,signoff run --release on the layout of signoff-r4; SIGNOFF PASS with 29 checks; record 22 of 22 figures equal; 76 min at -j 10
+release-1,36be2f5 (layout of cb92886),sign-off (whole; release bars),35.1,0,7.6 (FF),,0,0,14501.6,103496,signoff run --release on the layout of signoff-r4; SIGNOFF PASS with 29 checks; record 22 of 22 figures equal; 76 min at -j 10
