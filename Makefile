@@ -271,6 +271,28 @@ check-idle-power: $(ROUTED_DEF)
 	RTL_FILES="$(RTL_FILES)" $(POWER_SIM) $(ROUTED_DB) $(CHECKS)/idle_power
 	python3 scripts/check_idle_power.py --work $(CHECKS)/idle_power --figures $(FIGURES)
 
+# BREAKDOWN
+# Placed cells by class, stage and reason, and full-load power by group, on the
+# routed build and the activity windows of check-idle-power. The earlier
+# stages' databases only give their instance names.
+BREAKDOWN_WORK := $(BUILD)/breakdown
+BREAKDOWN_STAGES := 1_setup 2_floorplan 3_power_grid 4_place 5_cts 6_global_route 6_route
+.PHONY: breakdown
+breakdown:
+	rm -rf $(BREAKDOWN_WORK)
+	mkdir -p $(BREAKDOWN_WORK)
+	for stage in $(BREAKDOWN_STAGES); do \
+	    test -s $(BUILD)/$$stage.odb || { echo "breakdown: $(BUILD)/$$stage.odb is missing"; exit 1; }; \
+	    BREAKDOWN_STEP=names BREAKDOWN_STAGE=$$stage BREAKDOWN_DB=$(BUILD)/$$stage.odb BREAKDOWN_WORK=$(BREAKDOWN_WORK) \
+	        $(BREAKDOWN) > $(BREAKDOWN_WORK)/$$stage.log 2>&1 || exit 1; \
+	done
+	BREAKDOWN_STEP=power BREAKDOWN_DB=$(ROUTED_DB) BREAKDOWN_WORK=$(BREAKDOWN_WORK) SAIF_SCOPE=prs_engine_tb/dut \
+	    FULL_SAIF=$(CHECKS)/idle_power/full_pins.saif IDLE_SAIF=$(CHECKS)/idle_power/idle_pins.saif \
+	    $(BREAKDOWN) 2>&1 | tee $(BREAKDOWN_WORK)/power.log
+	python3 scripts/breakdown.py --work $(BREAKDOWN_WORK) --build $(BUILD) \
+	    --reference $(CHECKS)/idle_power/full_power.log --report $(BUILD)/reports/breakdown.txt \
+	    --json $(BUILD)/reports/breakdown.json
+
 # PICTURES
 # The placement by unit, with macros, channels, M7 straps and pin sides and no
 # wires, and the routed layout, both about 800 px wide, into the documents.
