@@ -35,6 +35,11 @@ def power_table(path):
     basis = re.search(r"^parasitics (extracted|placement)\s*$", text, re.M)
     if not basis:
         raise Failed(f"{path} does not say how the wires were modelled")
+    # Extracted wires count only if timing reads them: the clock port's net
+    # must show wire capacitance.
+    wire = re.search(rf"^\s*Wire capacitance: {NUMBER}\s*$", text, re.M)
+    if basis.group(1) == "extracted" and (not wire or float(wire.group(1)) <= 0.0):
+        raise Failed(f"{path} shows no wire capacitance on the clock port's net")
     annotated = re.search(r"^saif\s+(\d+)\s*$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
     if not annotated or not unannotated:

@@ -22,8 +22,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # Power sees the extracted wires only once they are read back as SPEF.
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    set spef [file rootname $::env(SAIF)].spef
+    write_spef $spef
+    read_spef $spef
     puts "parasitics extracted"
+    report_net -digits 4 [get_nets -of_objects [get_ports core_clk]]
 } else {
     estimate_parasitics -placement
     puts "parasitics placement"

@@ -50,6 +50,19 @@ class CheckIdlePower(unittest.TestCase):
             with open(figures) as handle:
                 self.assertIsNone(json.load(handle)["idle_power_pct"])
 
+    def test_power_without_wires_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            work = os.path.join(folder, "work")
+            shutil.copytree(CASE, work)
+            path = os.path.join(work, "full_power.log")
+            with open(path) as handle:
+                text = handle.read()
+            with open(path, "w") as handle:
+                handle.write(text.replace("Wire capacitance: 7.6161", "Wire capacitance: 0.0000"))
+            result = run(work, os.path.join(folder, "figures.json"))
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("shows no wire capacitance on the clock port's net", result.stdout)
+
 
 if __name__ == "__main__":
     unittest.main()
