@@ -5,17 +5,20 @@ work=$build/scan_shift
 netlist=${2:-$work/prs_engine.v}
 mkdir -p "$work"
 
+database=${DATABASE:-$build/7_eco.odb}
+chains=${CHAINS:-$build/reports/5_cts_scan_chains.txt}
+
 # NETLIST
-# A second argument names a netlist to simulate in place of the placed one.
+# A second argument names a netlist to simulate in place of the routed one.
 if [ $# -lt 2 ]; then
     cat > "$work/write_netlist.tcl" <<SCRIPT
-read_db $build/4_place.odb
+read_db $database
 write_verilog $netlist
 SCRIPT
     laypnr -threads "$THREADS" -no_splash -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
 fi
 
-python3 scripts/scan_shift.py --chains "$build/reports/4_place_scan_chains.txt" --netlist "$netlist" --out "$work"
+python3 scripts/scan_shift.py --chains "$chains" --netlist "$netlist" --out "$work"
 
 # SIMULATION
 # Four states, the cells' specify blocks off, so that unknown bits fail.

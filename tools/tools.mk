@@ -6,7 +6,7 @@ LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 SIGNOFF := signoff
 
-# Shift simulation of the placed netlist, in the build folder
+# Shift simulation of the routed netlist, in the build folder
 SCAN_SHIFT := tools/scan_sim.sh
 
 # Equivalence of the synthesized netlist with the RTL, in the build folder
