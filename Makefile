@@ -116,7 +116,16 @@ $(foreach stage,tech synth setup floorplan power_grid place route_trial,$(eval $
 # CHECKS
 check-floorplan: $(BUILD)/4_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl \
-	    --lefs $(PLATFORM_LEFS)
+	    --lefs $(PLATFORM_LEFS) --sdc $(SDC_FILE)
+
+# The chains are stitched after placement and reordered after the clock tree.
+# The routed DEF must keep the order of the second listing.
+.PHONY: check-chains
+check-chains: $(BUILD)/final.def
+	python3 scripts/check_scan_chains.py --def $(BUILD)/4_place.def --sdc $(SDC_FILE) \
+	    --chains $(BUILD)/reports/4_place_scan_chains.txt
+	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) \
+	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 check-flow: $(BUILD)/4_place.def
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 4_place \
@@ -125,6 +134,8 @@ check-flow: $(BUILD)/4_place.def
 check-route: $(BUILD)/final.def
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 7_eco --hold --routed \
 	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log $(BUILD)/7_eco.log $(BUILD)/7_eco_report.log
+	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) \
+	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 test-floorplan: $(PLATFORM_FILES)
 	python3 tests/test_check_floorplan.py
@@ -135,8 +146,8 @@ equivalence: $(NETLIST)
 equivalence-routed: $(BUILD)/final.def
 	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(BUILD) $(BUILD)/7_eco.odb 2>&1 | tee $(BUILD)/equivalence_routed.log
 
-scan-shift: $(BUILD)/4_place.def
-	$(SCAN_SHIFT) $(BUILD)
+scan-shift: $(BUILD)/final.def
+	DATABASE=$(BUILD)/7_eco.odb CHAINS=$(BUILD)/reports/5_cts_scan_chains.txt $(SCAN_SHIFT) $(BUILD)
 
 early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/$(notdir $(BUILD))_early
@@ -180,7 +191,7 @@ clean:
 
 # CLOCK TREE AND ROUTING
 .PHONY: cts route eco
-INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
+INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
 INPUTS_route = $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/5_cts.odb
 
 cts: $(BUILD)/5_cts.odb

@@ -123,6 +123,11 @@ while {[register_mean core_clk slow] - [register_mean fe_clk slow] > $clock_bala
 puts [format "Shift-mode balance: %d buffers at fe_clk, register means %.1f ps (core_clk) and %.1f ps (fe_clk) at SS" \
     $delay_buffers [register_mean core_clk slow] [register_mean fe_clk slow]]
 
+# SCAN CHAIN ORDER
+# The chains were stitched before the tree existed, so they are reordered by
+# clock leaf here, ahead of any hold repair.
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # PORT BUDGETS
 # The ingress budgets count from the mean arrival of the tree that is now
 # built, so the constraints are read again.

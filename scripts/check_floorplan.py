@@ -5,15 +5,14 @@ import argparse
 import re
 import sys
 
+from check_scan_chains import SCAN_PINS, check_chains, read_generated_clocks
+
 UPRIGHT = {"N", "FN", "S", "FS"}
 # The side that a macro's left-edge pins face after each upright orientation
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 SOUTH_PORTS = re.compile(r"^(core_clk|fe_clk|core_rst_n|fe_rst_n|scan_en|scan_in(\[\d+\])?|scan_out(\[\d+\])?)$")
 UPPER_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
-SCAN_CHAINS = 16
-FIRST_STAGE = re.compile(r"\bstage1_q")
 MUX_SUFFIX = "_scan_mux"
-BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class Failed(Exception):
@@ -106,123 +105,6 @@ def read_def(path):
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
-def check_chains(design, judge):
-    nets = design["nets"]
-    masters = {name: master for name, master, *_ in design["components"]}
-    net_of = {(part, pin): net for net, ends in nets.items() for part, pin in ends}
-
-    def loads_behind_buffers(net):
-        # Every load that a net reaches directly or through buffers and
-        # inverters, with the number of inversions on the way
-        found, queue, seen = [], [(net, 0)], set()
-        while queue:
-            net, inversions = queue.pop()
-            if net is None or net in seen:
-                continue
-            seen.add(net)
-            for part, pin in nets.get(net, []):
-                master = masters.get(part, "")
-                if BUFFER.match(master) and pin == "A":
-                    queue.append((net_of.get((part, "Y")), inversions + master.startswith(("INV", "CKINV"))))
-                elif pin != "Y" or part == "PIN":
-                    found.append((part, pin, inversions))
-        return found, seen
-
-    def scan_loads(net):
-        # A flop with asynchronous set or reset takes its scan input through the
-        # multiplexer named after it, at B1.
-        found = []
-        for part, pin, _ in loads_behind_buffers(net)[0]:
-            master = masters.get(part, "")
-            if part.endswith(MUX_SUFFIX) and master.startswith("AO22") and pin == "B1":
-                found.append((part[:-len(MUX_SUFFIX)], "SI"))
-            elif ((part == "PIN" and pin.startswith("scan_out")) or (master.startswith("SDF") and pin == "SI")
-                    or (master.startswith("DLL") and pin == "D")):
-                found.append((part, pin))
-        return found
-
-    def clock_source(net):
-        for _ in range(64):
-            ends = nets.get(net, [])
-            drivers = [(part, pin) for part, pin in ends if pin in ("GCLK", "Y") and part != "PIN"]
-            if not drivers:
-                ports = [pin for part, pin in ends if part == "PIN"]
-                return ports[0] if ports else None
-            part, pin = drivers[0]
-            net = net_of.get((part, "CLK" if pin == "GCLK" else "A"))
-        return None
-
-    # CHAINS
-    chains, faults = [], []
-    for index in range(SCAN_CHAINS):
-        elements, on_chain = [], set()
-        net = net_of.get(("PIN", f"scan_in[{index}]"))
-        while True:
-            loads = scan_loads(net)
-            if len(loads) != 1:
-                after = elements[-1] if elements else f"scan_in[{index}]"
-                faults.append(f"chain {index} {'stops' if not loads else 'forks'} after {after}")
-                break
-            part, pin = loads[0]
-            if part == "PIN":
-                if pin != f"scan_out[{index}]":
-                    faults.append(f"chain {index} ends at {pin}")
-                break
-            if part in on_chain:
-                faults.append(f"chain {index} loops at {part}")
-                break
-            on_chain.add(part)
-            elements.append(part)
-            net = net_of.get((part, "QN" if pin == "SI" else "Q"))
-        chains.append(elements)
-    judge("scan chains", not faults, faults[0] + (f" and {len(faults) - 1} more" if len(faults) > 1 else "")
-          if faults else f"{SCAN_CHAINS} chains from scan_in to scan_out")
-
-    scan_flops = {name for name, master in masters.items()
-                  if master.startswith("SDF") or (master.startswith("DFFASRHQN") and name + MUX_SUFFIX in masters)}
-    lengths = [sum(1 for part in chain if part in scan_flops) for chain in chains]
-    chained = set().union(*chains) & scan_flops
-    twice = sum(lengths) - len(chained)
-    judge("chained flops", scan_flops and chained == scan_flops and not twice,
-          f"{len(chained)} of {len(scan_flops)} scan flops on a chain" + (f", {twice} on two" if twice else ""))
-    judge("chain balance", max(lengths) - min(lengths) <= 1, f"{min(lengths)} to {max(lengths)} flops a chain")
-
-    # A synchronizer's first stage may feed only its second stage and the next
-    # scan flop, never a port or a lockup latch.
-    ends = [part for chain in chains for part, following in zip(chain, chain[1:] + ["PIN"])
-            if FIRST_STAGE.search(part) and following not in scan_flops]
-    judge("chain ends", not ends, f"{ends[0]} is followed by no scan flop" if ends
-          else "no chain ends or reaches a lockup latch on a synchronizer's first stage")
-
-    # LOCKUP LATCHES
-    crossings, unguarded = 0, []
-    for index, chain in enumerate(chains):
-        flops = [(position, part) for position, part in enumerate(chain) if part in scan_flops]
-        for (before, first), (after, second) in zip(flops, flops[1:]):
-            source = clock_source(net_of.get((first, "CLK")))
-            if source == clock_source(net_of.get((second, "CLK"))):
-                continue
-            crossings += 1
-            latches = chain[before + 1:after]
-            if not (len(latches) == 1 and clock_source(net_of.get((latches[0], "CLK"))) == source):
-                unguarded.append(f"chain {index} from {first} ({source}) to {second}")
-    judge("lockup latches", not unguarded, f"{unguarded[0]} has no lockup latch on the launching clock" if unguarded
-          else f"{crossings} crossings between clock trees, each through a lockup latch")
-
-    # SCAN ENABLE
-    loads, tree = loads_behind_buffers(net_of.get(("PIN", "scan_en")))
-    reached = {part for part, pin, inversions in loads if pin == "SE" and inversions % 2 == 0}
-    reached |= {part[:-len(MUX_SUFFIX)] for part, pin, inversions in loads
-                if pin == "B2" and part.endswith(MUX_SUFFIX) and inversions % 2 == 0}
-    widest = max((sum(1 for part, pin in nets[net] if part != "PIN" and pin != "Y") for net in tree if net in nets), default=0)
-    enabled = scan_flops | {name for name, master in masters.items() if master.startswith("ICG")}
-    missing = sorted(enabled - reached)
-    judge("scan enable", enabled and not missing,
-          f"{len(missing)} scan flops or clock gates not on scan_en, such as {missing[0]}" if missing
-          else f"{len(enabled)} scan flops and clock gates on scan_en through {len(tree) - 1} buffers and inverters, "
-          f"fanout {widest} at most")
 
 
 def check(args):
@@ -371,7 +253,10 @@ def check(args):
     plain = [name for name, master, *_ in design["components"] if master.startswith("DFF") and name not in muxed]
     judge("scan flops", flops > 0 and scan == flops and not plain,
           f"{scan} scan flops for {flops} synthesized flops" + (f", {len(plain)} left plain such as {plain[0]}" if plain else ""))
-    check_chains(design, judge)
+    if args.sdc:
+        check_chains(design, judge, read_generated_clocks(args.sdc), SCAN_PINS)
+    else:
+        check_chains(design, judge)
 
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
@@ -386,6 +271,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--lefs", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--sdc", help="functional constraints, which add the chain rules that need the clocks")
     args = parser.parse_args()
     try:
         passed = check(args)

@@ -85,8 +85,8 @@ def write_cell_models(kit_dir, out_dir):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chains", required=True, help="chain listing of the stitch step")
-    parser.add_argument("--netlist", required=True, help="Verilog netlist of the placed design")
+    parser.add_argument("--chains", required=True, help="chain listing in the order of the netlist")
+    parser.add_argument("--netlist", required=True, help="Verilog netlist of the stitched design")
     parser.add_argument("--out", required=True, help="simulation folder")
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                              "platforms/asap7/verilog/stdcell"))

@@ -162,5 +162,61 @@ class CheckChainEnds(unittest.TestCase):
             self.assertIn(message, result.stdout)
 
 
+STITCH_CASES = os.path.join(ROOT, "tests", "cases", "scan_chains")
+STITCH_JUDGES = CHAIN_JUDGES + ("chain inversions", "chain end clocks", "front-end segment", "latch neighbours",
+                                "scan pins", "chain listing")
+
+
+class CheckStitchRules(unittest.TestCase):
+    def run_check(self, case, listing="sound_chains.txt", sdc=os.path.join(ROOT, "constraints", "func.sdc")):
+        result = subprocess.run(
+            [sys.executable, os.path.join(ROOT, "scripts", "check_scan_chains.py"),
+             "--def", os.path.join(STITCH_CASES, case), "--sdc", sdc,
+             "--chains", os.path.join(STITCH_CASES, listing)],
+            capture_output=True, text=True)
+        verdicts = {}
+        for line in result.stdout.splitlines():
+            verdict, _, rest = line.partition("  ")
+            verdicts[rest.split(":")[0]] = verdict
+        return result, verdicts
+
+    def test_sound_design_passes(self):
+        result, verdicts = self.run_check("sound.def")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertEqual({judge: verdicts.get(judge) for judge in STITCH_JUDGES},
+                         {judge: "PASS" for judge in STITCH_JUDGES}, result.stdout)
+
+    def test_faults_fail(self):
+        expected = {
+            "end_half.def": ("chain end clocks", "chain 3 ends on c3_tail (half_clk)"),
+            "fe_split.def": ("front-end segment", "fe_clk flops on chain 4"),
+            "fe_broken.def": ("front-end segment", "split by c0_inside"),
+            "half_by_latch.def": ("latch neighbours", "c0_after beside scan_lockup_0_1"),
+            "sync_mux.def": ("chain ends", "u_clocks.u_sync.stage1_q is followed by no plain scan flop"),
+            "pin_moved.def": ("scan pins", "scan_out[7] at M5 (89.724, 0.042)"),
+            "odd_inversion.def": ("chain inversions", "chain 5 into c5_b"),
+        }
+        for case, (judge, message) in expected.items():
+            result, verdicts = self.run_check(case)
+            self.assertEqual(result.returncode, 1, f"{case}\n{result.stdout}")
+            self.assertEqual(verdicts.get(judge), "FAIL", f"{case}\n{result.stdout}")
+            self.assertIn(message, result.stdout, case)
+
+    def test_listing_of_another_order_fails(self):
+        result, verdicts = self.run_check("sound.def", listing="swapped_chains.txt")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertEqual(verdicts.get("chain listing"), "FAIL", result.stdout)
+        self.assertIn("such as chain 6", result.stdout)
+
+    def test_constraints_without_generated_clocks_fail(self):
+        with tempfile.TemporaryDirectory() as folder:
+            sdc = os.path.join(folder, "plain.sdc")
+            with open(sdc, "w") as handle:
+                handle.write("create_clock -name core_clk -period 740 [get_ports core_clk]\n")
+            result, _ = self.run_check("sound.def", sdc=sdc)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("could not run", result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main()
