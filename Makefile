@@ -204,13 +204,16 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 
 # ECO
 # Hold repair in both modes on the routed database, judged in a session of its
-# own for each mode and corner, then the functional report of the result.
+# own for each mode and corner, then SLVT cells back to LVT where the routed
+# slack allows, and the functional report of the result.
 INPUTS_eco = $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/eco.tcl flow/eco_report.tcl flow/report.tcl \
-    flow/clock_report.tcl flow/checks.tcl $(BUILD)/6_route.odb
+    flow/clock_report.tcl flow/checks.tcl flow/vt_recovery.tcl $(BUILD)/6_route.odb
 eco: $(BUILD)/final.def
 $(BUILD)/final.def: $(STAMPS)/eco.sum
 	SDC_FILE=constraints/shift.sdc FUNC_SDC_FILE=$(SDC_FILE) ECO_SESSION="$(LAYOUT)" $(LAYOUT) flow/eco.tcl 2>&1 \
 	    | tee $(BUILD)/7_eco.log
+	SHIFT_SDC_FILE=constraints/shift.sdc VT_SESSION="$(LAYOUT)" $(LAYOUT) flow/vt_recovery.tcl 2>&1 \
+	    | tee $(BUILD)/7_eco_vt.log
 	$(LAYOUT) flow/eco_report.tcl 2>&1 | tee $(BUILD)/7_eco_report.log
 
 $(foreach stage,cts route eco,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))

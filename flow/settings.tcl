@@ -125,6 +125,14 @@ set eco_corners {SS TT FF}
 set eco_rounds 6
 set eco_slack_noise 0.5 ;# ps of functional slack that rerouting may cost
 set eco_setup_floor 20 ;# ps of functional setup at SS below which no group may lose more
+# The Vt recovery after the hold repair swaps SLVT cells back to LVT. No path
+# through a swapped cell may end under the floor, and a group already under it
+# may lose nothing, so the worst functional paths keep their cells. The floor
+# stands 10 ps over the 30 ps that the release asks of sign-off.
+set vt_setup_floor 40 ;# ps of functional setup at SS that no path through a swapped cell may go under
+set vt_thresholds {200 150 120 100 90 80 70 60 50} ;# ps of slack through a cell, one swap round each
+set vt_revert_passes 4 ;# timings per round that may swap cells back
+set vt_hold_guard 2 ;# ps over the hold margin within which a hold path keeps its loads SLVT
 set clock_max_skew 30
 set clock_max_slew 50
 
