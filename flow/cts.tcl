@@ -88,6 +88,39 @@ set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts -out_file $report_dir/5_cts_tree.txt
 
+# MACRO CLOCK LEAD
+# The SRAM views ask 50 ps of hold at their inputs at every corner, and their
+# paths have over 200 ps of setup to spare at SS both ways. Each SRAM clock
+# pin therefore leaves the buffers that the tree gave it alone and moves up to
+# the first net that branches, so the macros are clocked one or two buffer
+# delays ahead of the registers around them.
+set lead_pins 0
+set lead_buffers 0
+set sram_macros [lsearch -all -inline [lmap inst [$block getInsts] { expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
+foreach macro $sram_macros {
+    set pin [$macro findITerm clk]
+    for {set level 0} {$level < $macro_clock_lead_levels} {incr level} {
+        set net [$pin getNet]
+        set loads [lsearch -all -inline -not [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : ""} }] {}]
+        set drivers [lsearch -all -inline -not [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : ""} }] {}]
+        if {[llength $loads] != 1 || [llength $drivers] != 1} break
+        set buffer [[lindex $drivers 0] getInst]
+        if {![string match clkbuf_* [$buffer getName]]} break
+        set input [lindex [lsearch -all -inline -not [lmap term [$buffer getITerms] \
+            { expr {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "SIGNAL" ? $term : ""} }] {}] 0]
+        set upstream [$input getNet]
+        $pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $pin connect $upstream
+        incr lead_buffers
+    }
+    if {$level > 0} {
+        incr lead_pins
+    }
+}
+puts "Macro clock lead: $lead_pins SRAM clock pins moved up, $lead_buffers tree buffers removed"
+
 # SHIFT-MODE BALANCE
 # One scan clock drives both clock ports in shift mode, and the fe_clk tree,
 # with under 200 registers, is far shorter than the core_clk tree. Its flops
@@ -151,7 +184,11 @@ global_connect
 # Setup and hold are repaired over both corners. The SRAM inputs need 50 ps of
 # hold at every corner in their views.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+set_dont_use $hold_blocked
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_blocked
+set_dont_use $dont_use
 global_connect
 
 # DETAILED PLACEMENT
