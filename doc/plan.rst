@@ -1847,6 +1847,12 @@ Verification
   compares every report beat with vectors that the model generates
   (``scripts/gen_cases.py`` into ``tests/cases/``). Its runs, their purpose and
   the review findings they cover are listed in the design review table.
+* A second build of the bench (``[[extra_bench]]`` in ``signoff/prs_engine.toml``)
+  binds ``tests/fifo_macro_clocks.sv`` into the FIFO macro's model for the
+  three reset cases. A run fails when either port of the macro is clocked in a cycle
+  where its address does not advance, or advances without a clock edge.
+  Sign-off's coverage and mutants checks run this build, which is not counted
+  at a release.
 * Sign-off runs the bench on the RTL, its coverage and its mutants. Gate-level
   simulation, equivalence, crossings and the layout checks follow the routed
   design.

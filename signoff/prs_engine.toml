@@ -53,6 +53,17 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# FIFO MACRO CLOCKS
+# The design's bench may not bind into the design, so the check of the FIFO
+# macro's gated clocks is a second build of that bench with the check bound
+# into the macro model. The three reset cases each kill the read and the write
+# enable held at 1, in a fraction of the other cases' time.
+[[extra_bench]]
+top = "prs_engine_tb"
+files = ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/prs_engine_tb.sv", "tests/fifo_macro_clocks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_reset", "+test=core_reset", "+test=fe_reset"]
+
 # SCAN
 [[allow]]
 what = "latch"
