@@ -90,29 +90,37 @@ report_cts -out_file $report_dir/5_cts_tree.txt
 
 # MACRO CLOCK LEAD
 # The SRAM views ask 50 ps of hold at their inputs at every corner, and their
-# paths have over 200 ps of setup to spare at SS both ways. Each SRAM clock
-# pin therefore leaves the buffers that the tree gave it alone and moves up to
-# the first net that branches, so the macros are clocked one or two buffer
-# delays ahead of the registers around them.
+# paths have over 200 ps of setup to spare at SS both ways. Each SRAM clock pin
+# therefore leaves the leaf buffer that the tree gave it for the net that feeds
+# that buffer, so the banks are clocked one buffer delay ahead of the registers
+# around them. The driver of that net takes the leaf buffer's size where it is
+# smaller, to keep the pin's slew.
+set sram_macros [lsearch -all -inline [lmap inst [$block getInsts] \
+    { expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
+proc net_terms {net direction} {
+    lsearch -all -inline [lmap term [$net getITerms] \
+        { expr {[$term getIoType] eq $direction && [[$term getMTerm] getSigType] eq "SIGNAL" ? $term : ""} }] ?*
+}
 set lead_pins 0
 set lead_buffers 0
-set sram_macros [lsearch -all -inline [lmap inst [$block getInsts] { expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
 foreach macro $sram_macros {
     set pin [$macro findITerm clk]
     for {set level 0} {$level < $macro_clock_lead_levels} {incr level} {
         set net [$pin getNet]
-        set loads [lsearch -all -inline -not [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : ""} }] {}]
-        set drivers [lsearch -all -inline -not [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : ""} }] {}]
-        if {[llength $loads] != 1 || [llength $drivers] != 1} break
+        set drivers [net_terms $net OUTPUT]
+        if {[llength [net_terms $net INPUT]] != 1 || [llength $drivers] != 1} break
         set buffer [[lindex $drivers 0] getInst]
         if {![string match clkbuf_* [$buffer getName]]} break
-        set input [lindex [lsearch -all -inline -not [lmap term [$buffer getITerms] \
-            { expr {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "SIGNAL" ? $term : ""} }] {}] 0]
-        set upstream [$input getNet]
+        set leaf_master [$buffer getMaster]
+        set upstream [[$buffer findITerm A] getNet]
         $pin disconnect
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         $pin connect $upstream
+        set driver [[lindex [net_terms $upstream OUTPUT] 0] getInst]
+        if {[string match clkbuf_* [$driver getName]] && [[$driver getMaster] getWidth] < [$leaf_master getWidth]} {
+            $driver swapMaster $leaf_master
+        }
         incr lead_buffers
     }
     if {$level > 0} {
@@ -182,13 +190,16 @@ global_connect
 
 # TIMING REPAIR
 # Setup and hold are repaired over both corners. The SRAM inputs need 50 ps of
-# hold at every corner in their views.
+# hold at every corner in their views. Hold repair pads with delay cells alone,
+# and where such a cell lands on a path that also binds setup it takes the
+# setup margin, so setup is repaired once more behind it.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 set_dont_use $hold_blocked
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_blocked
 set_dont_use $dont_use
+repair_timing -setup -setup_margin $cts_setup_margin
 global_connect
 
 # DETAILED PLACEMENT

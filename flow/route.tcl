@@ -45,6 +45,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_blocked
 set_dont_use $dont_use
+repair_timing -setup -setup_margin $route_setup_margin
+
+# A delay cell at an SRAM address pin breaks its capacitance limit, so design
+# repair runs again on what hold repair added.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 set congestion_report $report_dir/6_global_route_repair_congestion.rpt
 file delete $congestion_report
 global_route -start_incremental

@@ -199,11 +199,20 @@ proc distance {from to} {
 # between the trees. The other strips are cut from the core_clk flops alone.
 # The fe_clk flops enter that chain's core_clk path as one segment, between
 # two lockup latches, where the detour is shortest. The segment may run
-# either way, and at least two core_clk flops stay on each side.
+# either way, and each side keeps two flops clocked by core_clk itself, so
+# that its segment can begin and end on one.
+proc chain_ends {segment} {
+    set count 0
+    foreach flop $segment {
+        incr count [may_end $flop]
+    }
+    return $count
+}
 proc insert_point {core front_end} {
     set best ""
     foreach segment [list $front_end [lreverse $front_end]] {
         for {set index 2} {$index <= [llength $core] - 2} {incr index} {
+            if {[chain_ends [lrange $core 0 $index-1]] < 2 || [chain_ends [lrange $core $index end]] < 2} continue
             set before [lindex $core $index-1]
             set after [lindex $core $index]
             set cost [expr {[distance $before [lindex $segment 0]] + [distance [lindex $segment end] $after] \

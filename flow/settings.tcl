@@ -112,6 +112,12 @@ set port_buffer BUFx4_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10 ;# ps
 set eco_hold_buffer BUFx2_ASAP7_75t_L
+# Hold repair in the tree and route stages pads with the kit's largest delay
+# cell alone, about 30 ps at FF where BUFx2 gives 11 to 16. The dont_use list
+# bars it elsewhere, and the plain buffers are barred during hold repair. The
+# trial layouts routed it with no router violation.
+set hold_cells {HB4xp67_ASAP7_75t_L}
+set hold_blocked {BUF*_ASAP7_75t_*}
 set eco_hold_buffers 12 ;# at one endpoint, most
 set eco_hold_endpoints 250 ;# under the margin in some mode and corner, most
 # The ECO stage's extraction gives nets a median capacitance 1.24 times that of
@@ -133,8 +139,15 @@ set vt_setup_floor 40 ;# ps of functional setup at SS that no path through a swa
 set vt_thresholds {200 150 120 100 90 80 70 60 50} ;# ps of slack through a cell, one swap round each
 set vt_revert_passes 4 ;# timings per round that may swap cells back
 set vt_hold_guard 2 ;# ps over the hold margin within which a hold path keeps its loads SLVT
+# Each SRAM clock pin skips the leaf buffer that the tree gave it, which clocks
+# the banks about 30 ps (SS) ahead of their registers against the views' 50 ps
+# input hold. Their paths have over 200 ps of setup to spare both ways.
+set macro_clock_lead_levels 1 ;# tree buffers that an SRAM clock pin may skip
 set clock_max_skew 30
-set clock_max_slew 50
+# At 70 ps the leaves drive larger clusters, a quarter fewer tree buffers than
+# at 50 ps. Register clock pins stay under 60 ps at SS, and so under sign-off's
+# 60 ps at typical.
+set clock_max_slew 70
 
 # DESIGN REPAIR
 # Slew and capacitance are repaired with a margin on the estimates, since the
