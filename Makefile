@@ -192,7 +192,7 @@ clean:
 # CLOCK TREE AND ROUTING
 .PHONY: cts route eco
 INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
-INPUTS_route = $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/5_cts.odb
+INPUTS_route = $(LAYOUT_SCRIPTS) flow/route.tcl flow/extract.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/5_cts.odb
 
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
@@ -206,7 +206,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 # Hold repair in both modes on the routed database, judged in a session of its
 # own for each mode and corner, then SLVT cells back to LVT where the routed
 # slack allows, and the functional report of the result.
-INPUTS_eco = $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/eco.tcl flow/eco_report.tcl flow/report.tcl \
+INPUTS_eco = $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/eco.tcl flow/extract.tcl flow/eco_report.tcl flow/report.tcl \
     flow/clock_report.tcl flow/checks.tcl flow/vt_recovery.tcl $(BUILD)/6_route.odb
 eco: $(BUILD)/final.def
 $(BUILD)/final.def: $(STAMPS)/eco.sum

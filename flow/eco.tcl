@@ -23,6 +23,7 @@ read_db $result_dir/6_route.odb
 set block [ord::get_db_block]
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/extract.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -188,8 +189,8 @@ proc short_modes {verdicts endpoint} {
 # endpoint keeps a positive functional setup slack at SS, in its clock group
 # and its max-delay group.
 remove_fillers
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $work_dir/0.spef
+write_def $work_dir/0.def
+extract_wires $work_dir/0.def $work_dir/0.spef
 
 set verdicts [judge 0 $result_dir/6_route.odb $work_dir/0.spef]
 set first $verdicts
@@ -328,8 +329,8 @@ while {[dict size [set short [shortfalls $verdicts]]] > 0} {
     puts "ECO: round $round, [dict size $nets] nets routed again, router_violations $violations"
 
     write_db $work_dir/$round.odb
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $work_dir/$round.spef
+    write_def $work_dir/$round.def
+    extract_wires $work_dir/$round.def $work_dir/$round.spef
     set verdicts [judge $round $work_dir/$round.odb $work_dir/$round.spef]
 
     # Buffers sized on estimates are checked again on extracted wires.
@@ -363,7 +364,7 @@ global_connect
 check_placement -verbose
 write_db $result_dir/7_eco.odb
 write_def $result_dir/final.def
-foreach name [glob -nocomplain $work_dir/*.odb $work_dir/*.spef] {
+foreach name [glob -nocomplain $work_dir/*.odb $work_dir/*.def $work_dir/*.spef] {
     file delete $name
 }
 

@@ -75,12 +75,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/extract.tcl
 set_propagated_clock [all_clocks]
 
 # SLACK ON EXTRACTED WIRES
-# The functional constraints again, on the layout after the hold repair.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $result_dir/7_eco.spef
+# The functional constraints again, on the layout after the hold repair. The
+# wires of final.def are extracted as in the ECO rounds.
+extract_wires $result_dir/final.def $result_dir/7_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $result_dir/7_eco.spef
 }

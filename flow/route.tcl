@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/extract.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -82,14 +83,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The database and DEF are written before extraction, which drops the router's
-# patches.
 write_db $result_dir/6_route.odb
 write_def $result_dir/6_route.def
 
 # SLACK ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $result_dir/6_route.spef
+extract_wires $result_dir/6_route.def $result_dir/6_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $result_dir/6_route.spef
 }

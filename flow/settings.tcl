@@ -120,11 +120,11 @@ set hold_cells {HB4xp67_ASAP7_75t_L}
 set hold_blocked {BUF*_ASAP7_75t_*}
 set eco_hold_buffers 12 ;# at one endpoint, most
 set eco_hold_endpoints 250 ;# under the margin in some mode and corner, most
-# The ECO stage's extraction gives nets a median capacitance 1.24 times that of
-# sign-off's SPEF from the same rules file, whatever its options, so the stage
-# reads hold 2.5 to 5 ps better than sign-off. Its margin is 6 ps over the 5 ps
-# that sign-off must see, which covers the widest gap with 1 ps to spare.
-set eco_hold_margin 11 ;# ps, both modes, every corner
+# The ECO stage extracts the wires as sign-off does, so only the timing
+# sessions differ. Its margin is the 7.5 ps of hold that sign-off must see plus
+# 2.2 ps, the most by which the stage read an endpoint better than sign-off on
+# release 1.0's layout (a FIFO register at SS in shift mode, 0.7 ps at TT and FF).
+set eco_hold_margin 9.7 ;# ps, both modes, every corner
 set eco_corners {SS TT FF}
 # A buffer at one SRAM's address pin lightens the net that the profile banks
 # share, so the other banks' pins can fall under the margin a round later.
@@ -157,6 +157,10 @@ set repair_cap_margin 10 ;# percent
 
 set report_gate_inset 6.0 ;# um from the core's east edge to the divider gates
 set cts_setup_margin 30
+# Hold is repaired on estimates to 10 ps, which leaves the ECO stage the
+# endpoints that the estimates read too well. On release 1.0's routed layout
+# functional hold at FF fell from 10.0 ps on global routes to 3.9 ps on
+# extracted wires, and 113 endpoints were under the ECO margin.
 set hold_margin 10 ;# ps, at both corners
 
 # ROUTING
