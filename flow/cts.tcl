@@ -99,7 +99,7 @@ set sram_macros [lsearch -all -inline [lmap inst [$block getInsts] \
     { expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
 proc net_terms {net direction} {
     lsearch -all -inline [lmap term [$net getITerms] \
-        { expr {[$term getIoType] eq $direction && [[$term getMTerm] getSigType] eq "SIGNAL" ? $term : ""} }] ?*
+        { expr {[$term getIoType] eq $direction && [[$term getMTerm] getSigType] ni {POWER GROUND} ? $term : ""} }] ?*
 }
 set lead_pins 0
 set lead_buffers 0
