@@ -195,3 +195,80 @@ Second review
        clear.
      - ``make check-reset-x-netlist`` (``rpt_valid`` and ``rpt_last`` known
        in every sample)
+
+Review of the release 1.1 recovery plan
+---------------------------------------
+
+The plan to take back area and power on the frozen outline was reviewed by
+reading, against the requirements, the plan of the block and the as-built
+release 1.0. The recovery figures of each row are in ``runs/release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Ordering the chains by clock leaf puts half_clk flops (about 2,200 in
+       the configuration and report unit) at chain ends or beside a lockup
+       latch, where fe_clk to half_clk hops would be timed as synchronous; a
+       synchronizer's first stage can get a scan neighbour other than a plain
+       scan flop; and a stitcher that places the scan pins by the new chain
+       ends moves release 1.0's scan pins.
+     - high
+     - The reorder after the tree keeps each chain's flops, splits it at its
+       lockup latches and keeps the first and last flop of every segment, so
+       chain ends, latch neighbours and scan pins stay as in 1.0; the
+       synchronizer guard runs again on the new order.
+     - ``scripts/check_scan_chains.py`` on the placed and routed DEF (16
+       balanced chains, core_clk ends, one fe_clk segment between latches, no
+       half_clk flop beside a latch, the synchronizer guard, scan pins at 1.0's
+       places), each rule failing on its case in ``tests/cases/scan_chains``;
+       ``make scan-shift``; ``make handoff`` (LEF check of pin sides)
+   * - A2
+     - Floors of +25 ps setup and +5 ps hold would let the macro clock lead
+       and the Vt swap spend 10 ps of setup on the IFFT twiddle path and 2.6 ps
+       of hold on a store bank's ``wd_in``, whose 50 ps hold comes from a
+       typical-only view. An earlier macro clock costs setup on register to
+       macro paths, and skew built from tree delay shrinks from SS to FF.
+     - high
+     - Floors of +30 ps functional setup at SS and +7.5 ps hold at SS, TT and
+       FF in both modes, in sign-off. The macro lead is one leaf buffer,
+       against over 200 ps of setup slack into and out of every SRAM at SS;
+       the Vt swap keeps every path through a swapped cell at +40 ps.
+     - sign-off slack of the release run, with the paths into and out of the
+       macros and the hold at their pins in its record
+   * - A3
+     - A region for the report unit at mid-height by the east edge lands on
+       release 1.0's worst VDD drop, 18.6 mV of 21 mV at (268.7, 94.8), with
+       the grid frozen.
+     - medium
+     - A floorplan move is judged with the IR estimate too. The regions that
+       were tried did not raise the drop near that point but mirrored the
+       placement and lost 37 to 67 ps of setup, so none was kept.
+     - run floorplan-r1; sign-off ``ir`` in the release run
+   * - A4
+     - A clean clone without the lock beside it reports the lock as not
+       applicable, so a release from such a run would not show that the
+       locked testbench and vectors are unchanged.
+     - medium
+     - The release 1.1 runs are made in a clone with the lock beside it, and
+       the README says which runs had no lock.
+     - the release run's verdict line lists ``lock`` under PASS
+   * - A5
+     - The plan's hold-buffer count (7,602, by name) and the stage logs'
+       (7,142) differ by 460; at 3,800 hold buffers the placed count is still
+       about 99,700; and the clock group (8.64 of 23.46 mW) was not broken
+       down.
+     - medium
+     - One script (``make breakdown``) gives every baseline and target on the
+       same build. The 460 are the hold passes inside setup repair, which the
+       logs print apart. Repair cells and the clock tree were cut as well as
+       hold buffers. The same script showed that the idle-power check had
+       counted no wire capacitance, so the power baseline is 28.52 mW with
+       wires (23.46 mW without).
+     - runs breakdown-r1 and the release run's breakdown
