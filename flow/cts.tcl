@@ -90,11 +90,13 @@ report_cts -out_file $report_dir/5_cts_tree.txt
 
 # MACRO CLOCK LEAD
 # The SRAM views ask 50 ps of hold at their inputs at every corner, and their
-# paths have over 200 ps of setup to spare at SS both ways. Each SRAM clock pin
-# therefore leaves the leaf buffer that the tree gave it for the net that feeds
-# that buffer, so the banks are clocked one buffer delay ahead of the registers
-# around them. The driver of that net takes the leaf buffer's size where it is
-# smaller, to keep the pin's slew.
+# paths have over 200 ps of setup to spare at SS both ways. Where the tree
+# reaches an SRAM clock pin through a chain of single buffers, the pin leaves
+# its leaf buffer for the net that feeds it, so the bank is clocked one buffer
+# delay ahead of the registers around it. The driver of that net takes the
+# leaf buffer's size where it is smaller, to keep the pin's slew. A pin whose
+# leaf buffer hangs on a branching net stays, since the long wire to it there
+# gave up to 118 ps of slew at SS.
 set sram_macros [lsearch -all -inline [lmap inst [$block getInsts] \
     { expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
 proc net_terms {net direction} {
@@ -113,6 +115,7 @@ foreach macro $sram_macros {
         if {![string match clkbuf_* [$buffer getName]]} break
         set leaf_master [$buffer getMaster]
         set upstream [[$buffer findITerm A] getNet]
+        if {[llength [net_terms $upstream INPUT]] != 1} break
         $pin disconnect
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net

@@ -139,9 +139,10 @@ set vt_setup_floor 40 ;# ps of functional setup at SS that no path through a swa
 set vt_thresholds {200 150 120 100 90 80 70 60 50} ;# ps of slack through a cell, one swap round each
 set vt_revert_passes 4 ;# timings per round that may swap cells back
 set vt_hold_guard 2 ;# ps over the hold margin within which a hold path keeps its loads SLVT
-# Each SRAM clock pin skips the leaf buffer that the tree gave it, which clocks
-# the banks about 30 ps (SS) ahead of their registers against the views' 50 ps
-# input hold. Their paths have over 200 ps of setup to spare both ways.
+# An SRAM clock pin at the end of a chain of single buffers skips its leaf
+# buffer, which clocks that bank one buffer delay ahead of its registers
+# against the views' 50 ps input hold. Their paths have over 200 ps of setup
+# to spare both ways.
 set macro_clock_lead_levels 1 ;# tree buffers that an SRAM clock pin may skip
 set clock_max_skew 30
 # At 70 ps the leaves drive larger clusters, a quarter fewer tree buffers than
