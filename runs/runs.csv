@@ -38,3 +38,11 @@ eco-r2,73b4280,ECO after detailed route,18.0 (sign-off 23.4),0,8.5 (sign-off shi
 grid-r2,1f8fa1d,detailed route,34.5,0,,,0,0,,,row-end M5 straps; estimated local rail drop beside bank 5 5.2 to 0.6 mV
 signoff-r4,cb92886,sign-off (whole),35.1,0,7.6 (FF),,0,0,14501.6,103496,make signoff from a clean checkout; SIGNOFF PASS with 28 checks; IR 2.66%/2.03%; every project step passed; 85 min at -j 10 for the sign-off step
 release-1,36be2f5 (layout of cb92886),sign-off (whole; release bars),35.1,0,7.6 (FF),,0,0,14501.6,103496,signoff run --release on the layout of signoff-r4; SIGNOFF PASS with 29 checks; record 22 of 22 figures equal; 76 min at -j 10
+breakdown-r1,36be2f5 (layout of cb92886),breakdown,35.1,0,7.6 (FF),,0,0,14501.6,103496,"make breakdown on release 1.0's build; hold 7,602; repair 6,991; full-load power 28.52 mW with wires, 23.46 mW without"
+floorplan-r1,9da0f83+,placement and trial route,-67.1,,,-67.1,112275,,,,"report-unit region by the east edge; mirrored placement; trial route -37 to -67 ps; not kept"
+recovery-T2,9da0f83+,ECO,23.9,0,11.0 (FF),,0,0,,100599,"HB4 alone for hold repair; hold 4,735; router violations 0"
+recovery-T3,9da0f83+,ECO,21.4,0,11.0 (FF),,0,0,,,"scan chains reordered by clock leaf; hold 4,711; tree-stage hold 5,254 to 1,521 buffers"
+recovery-T5,caab4a7+,ECO,31.9,0,11.0 (FF),,0,0,,98424,"HB4, reorder, SRAM clock lead, 70 ps tree slew; hold 2,888; flow on the router's extraction"
+recovery-I1,caab4a7+,ECO and sign-off slack,26.1 (sign-off),0,7.8 (sign-off shift FF),,0,0,,98202,"setup under the 30 ps floor in sign-off; HB4 at an SRAM address pin over its slew and cap limits; 26.77 mW"
+recovery-I3,ec867be+,ECO and sign-off slack,32.5 (sign-off),0,9.7 (flow FF),,0,0,,98410,"sign-off slack 42 of 42, electrical 13 of 13; SRAM clock pins on branching nets 104 ps slew at TT; 26.80 mW"
+recovery-I4,86fc48a,ECO,36.9,0,9.7 (FF),,0,0,,98375,"only chained SRAM clock pins moved up; clock-pin slew 35.5 ps at TT; hold 2,641; SLVT 6.7%"
