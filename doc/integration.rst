@@ -9,8 +9,9 @@ the routed database of the ECO stage, which is the layout whose DEF and GDS
 sign-off judges. The manifest in that folder gives each file with the commit
 and the run that made it (``RUN``, default ``local``).
 
-The figures below come from run signoff-r4, a ``make signoff`` from a clean
-checkout of commit cb92886, whose hand-off step wrote the files named here.
+The figures below are those of release 1.1. They come from run signoff-r5, a
+``make signoff`` from a clean checkout of commit 86fc48a, whose hand-off step
+wrote the files named here.
 
 Views
 -----
@@ -53,7 +54,7 @@ The die is 277.83 x 185.22 um and the core lies eight rows (2.16 um) inside
 it on every side. Every signal pin is a 0.024 x 0.084 um shape on the die edge.
 The floorplan places the pins where the interface specification puts them, and
 the LEF check finds every one of the 172 ports on its side. The table is taken
-from ``prs_engine.lef`` of run signoff-r4. Positions are along the edge, from
+from ``prs_engine.lef`` of run signoff-r5. Positions are along the edge, from
 the south-west corner.
 
 .. list-table::
@@ -110,11 +111,11 @@ the chip's own drop up to the strap ends comes on top of it within the 3%
      - block's static drop
      - share of the chip's 3% budget
    * - VDD
-     - (figure from the release run)
-     - (figure from the release run)
+     - 18.4 mV, 2.62% (estimate)
+     - 87%
    * - VSS
-     - (figure from the release run)
-     - (figure from the release run)
+     - 14.4 mV, 2.06% (estimate)
+     - 69%
 
 Clocks
 ------
@@ -147,10 +148,10 @@ Clocks
 from a gate of its own, enabled with the divider's enable, so it has the
 waveform of ``half_clk`` and times the report link at its pin. The report
 link's budgets are 740 ps (input and output delay, most) against ``rpt_clk``
-at the pin. On the routed layout at SS the block meets them with 190.6 ps of
-setup and 218.7 ps of hold slack from ``rpt_ready``, and 305.8 ps of setup and
-92.2 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
-signoff-r4, ``model_comparison.txt``). Hold at FF is judged by sign-off.
+at the pin. On the routed layout at SS the block meets them with 134.4 ps of
+setup and 224.7 ps of hold slack from ``rpt_ready``, and 355.8 ps of setup and
+62.0 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
+signoff-r5, ``model_comparison.txt``). Hold at FF is judged by sign-off.
 
 In shift mode the test enable holds the report gate open, and
 ``rpt_clk`` is the scan clock forwarded. The ``fe_clk`` tree is delayed inside
@@ -228,17 +229,17 @@ block's SDC within 0.001 ps. The reference arrivals were:
      - TT
      - FF
    * - ``fe_clk``
-     - 312.0 to 355.8 ps
-     - 231.5 to 263.8 ps
-     - 184.6 to 209.4 ps
+     - 318.7 to 362.5 ps
+     - 237.0 to 269.1 ps
+     - 188.8 to 213.8 ps
    * - ``core_clk``
-     - 283.9 to 327.1 ps
-     - 212.6 to 248.5 ps
-     - 174.9 to 202.3 ps
+     - 303.5 to 353.3 ps
+     - 228.6 to 264.7 ps
+     - 185.7 to 215.8 ps
    * - scan clock
-     - 282.8 to 329.4 ps
-     - 213.0 to 248.9 ps
-     - 175.0 to 202.7 ps
+     - 303.2 to 353.1 ps
+     - 228.8 to 264.0 ps
+     - 185.6 to 215.2 ps
 
 These numbers hold for this layout only. A new layout gets new files from
 ``make handoff``.
@@ -260,7 +261,7 @@ if the model reads a group's worst slack more than 5 ps better or more than
 25 ps worse than the block. An optimistic model hides a miss at the top, and
 5 ps covers the error of interpolating the model's tables. The model is
 allowed to be pessimistic up to 25 ps because of the report link (below). Run
-signoff-r4 gave, in ps:
+signoff-r5 gave, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -272,60 +273,61 @@ signoff-r4 gave, in ps:
      - hold, model
      - verdict
    * - ingress inputs
-     - 1888.1
-     - 1888.2
-     - 45.7
-     - 45.6
+     - 1855.6
+     - 1855.6
+     - 34.2
+     - 34.2
      - pass
    * - ingress outputs
-     - 1861.5
-     - 1860.9
-     - 197.3
-     - 197.1
+     - 1899.2
+     - 1898.6
+     - 168.0
+     - 167.7
      - pass
    * - report inputs
-     - 190.6
-     - 184.9
-     - 218.7
-     - 199.7
+     - 134.4
+     - 134.5
+     - 224.7
+     - 205.5
      - pass
    * - report outputs
-     - 305.8
-     - 282.1
-     - 92.2
-     - 68.7
+     - 355.8
+     - 334.9
+     - 62.0
+     - 41.3
      - pass
    * - scan inputs
-     - 101.3
-     - 102.6
-     - 42.0
-     - 40.2
+     - 66.3
+     - 68.9
+     - 49.3
+     - 46.1
      - pass
    * - scan outputs
-     - 97.9
-     - 95.7
-     - 61.8
-     - 63.0
+     - 75.2
+     - 71.9
+     - 92.7
+     - 95.5
      - pass
    * - reset inputs
-     - 656.3
-     - 933.6
+     - 615.3
+     - 904.5
      - none
      - none
      - not judged
 
 Two limits of the models show here:
 
-* The report link is about 20 to 24 ps more pessimistic in the model. The
+* The report link reads about 19 to 21 ps more pessimistic in the model, but
+  for setup from ``rpt_ready``, where the two agree within 0.1 ps. The
   block takes a reconvergence credit between the ``half_clk`` launch and
   ``rpt_clk`` at the port, whose paths share the ``core_clk`` tree up to the
   two gates. The model holds these as separate arcs and cannot give the
   credit.
-* The reset ports read 277 ps better in the model. Their bound ignores clock
+* The reset ports read 289 ps better in the model. Their bound ignores clock
   latency, but the model's arcs at the reset synchronizers carry the block's
   own clock latency. The row is shown and not judged, and the reset ports
   have no hold check. Paths from the reset ports must be timed with the
-  block's own SDC and netlist, where they meet the 740 ps bound with 656.3 ps
+  block's own SDC and netlist, where they meet the 740 ps bound with 615.3 ps
   to spare.
 
 Scan

@@ -1616,42 +1616,51 @@ Size
 ~~~~
 
 The requirements estimate about 80,000 placed instances. That figure counts
-logic only. At LANES = 2 synthesis gives 79,942 standard cells (run signoff-r4,
-commit cb92886), which is the estimate. The routed layout of the same run
-places 103,496 instances without the macros and fill, and the rest comes from
-the layout's own cells, counted by the names that each stage gives them:
+logic only. At LANES = 2 synthesis gives 79,942 standard cells (runs
+signoff-r4 and signoff-r5), which is the estimate. The routed layout of
+release 1.1 (run signoff-r5, commit 86fc48a) places 98,375 instances without
+the macros and fill, and the rest comes from the layout's own cells, counted
+by ``make breakdown`` by the names that each stage gives them:
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - instances
+     - release 1.1
+     - release 1.0
      - made by
    * - logic
+     - 78,062
      - 78,483
      - synthesis, after the scan swap and design repair
    * - taps and row end caps
      - 8,889
+     - 8,889
      - floorplan
    * - hold buffers
+     - 2,641
      - 7,602
-     - timing repair after the clock trees and on global routes, and the ECO
-       stage (224)
+     - hold passes of timing repair at placement, after the clock trees and
+       on global routes, and the ECO stage (66 in 1.1)
    * - repair buffers
+     - 7,595
      - 6,991
      - design and setup repair, the scan enable tree among them
    * - clock tree buffers
+     - 1,015
      - 1,358
      - clock tree stage, with the fe_clk balance buffers
    * - port buffers
      - 169
+     - 169
      - placement
    * - scan latches and reset gates
      - 4
+     - 4
      - scan stitching
 
-Which paths the 7,378 hold buffers of the clock tree and routing stages serve
-was not broken down.
+The hold buffers by endpoint and stage, and the repair cells by reason, are
+in runs breakdown-r1 (release 1.0) and release-1.1.
 
 Macros
 ~~~~~~
@@ -1857,8 +1866,8 @@ Verification
   simulation, equivalence, crossings and the layout checks follow the routed
   design.
 
-Two of sign-off's 30 mutants survive the bench (CI run ci-1), and we found no
-test that can catch them at the ports:
+Two of sign-off's 30 mutants survived the bench of release 1.0 (CI run ci-1),
+and we found no test that can catch them at the ports:
 
 * ``rtl/phase_tracker.sv:43``, ``core_rst`` stuck at 0 as the select of the
   rate register's reset value. The register still loads on every reset cycle,
@@ -1869,4 +1878,9 @@ test that can catch them at the ports:
   ``core_reset`` run at the read-back of stream 0's rate.
 * ``rtl/prs_fifo.sv:131``, the FIFO macro's read enable stuck at 1. The macro
   is then clocked and read on every core cycle, but its output is taken only when a read
-  was issued, so the fault costs power and changes no port.
+  was issued, so the fault costs power and changes no port. Since the macro's
+  clocks running only on a read or a write are part of the power intent, the
+  check in ``tests/fifo_macro_clocks.sv`` (the second build above) now kills
+  it, and ``tests/test_fifo_macro_clocks.py`` shows the check failing with
+  either enable held at 1. The release bars count the design's own bench
+  alone, so a release run still lists this mutant as a survivor.
