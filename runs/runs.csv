@@ -47,3 +47,4 @@ recovery-I1,caab4a7+,ECO and sign-off slack,26.1 (sign-off),0,7.8 (sign-off shif
 recovery-I3,ec867be+,ECO and sign-off slack,32.5 (sign-off),0,9.7 (flow FF),,0,0,,98410,"sign-off slack 42 of 42, electrical 13 of 13; SRAM clock pins on branching nets 104 ps slew at TT; 26.80 mW"
 recovery-I4,86fc48a,ECO,36.9,0,9.7 (FF),,0,0,,98375,"only chained SRAM clock pins moved up; clock-pin slew 35.5 ps at TT; hold 2,641; SLVT 6.7%"
 signoff-r5,86fc48a,sign-off (whole),37.1,0,9.6 (FF),,0,0,14085,98375,"make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; IR 2.62%/2.06%; 7 of 7 project steps; 93 min; release 1.1"
+release-1.1,86fc48a,sign-off (whole; release bars),37.1,0,9.6 (FF),,0,0,14085,98375,"signoff run --release on the layout of signoff-r5; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22 figures equal; 72 min at -j 10"
