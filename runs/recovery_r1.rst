@@ -1,5 +1,5 @@
 Run recovery-r1: hold buffers, clock tree and margins on the frozen outline
-==========================================================================
+===========================================================================
 
 Release 1.0 placed 103,496 instances without macros and fill, of which 7,602
 were hold buffers (run breakdown-r1): 4,015 at scan ``SI`` pins, 2,616 at SRAM
