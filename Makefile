@@ -83,11 +83,11 @@ $(NETLIST): $(STAMPS)/synth.sum
 	    $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
 
 # LAYOUT STAGES
-LAYOUT_SCRIPTS := flow/settings.tcl flow/open.tcl $(SDC_FILE) $(PLATFORM_FILES)
+LAYOUT_SCRIPTS := flow/settings.tcl flow/spare_cells.tcl flow/spares.json flow/open.tcl $(SDC_FILE) $(PLATFORM_FILES)
 INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
 INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
 INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl flow/ir_drop.tcl $(BUILD)/2_floorplan.odb
-INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
+INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_insert.tcl flow/report.tcl flow/checks.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
 INPUTS_route_trial = $(LAYOUT_SCRIPTS) flow/route_trial.tcl flow/report.tcl $(BUILD)/4_place.odb
 
 setup: $(BUILD)/1_setup.odb
@@ -122,9 +122,9 @@ check-floorplan: $(BUILD)/4_place.def
 # The routed DEF must keep the order of the second listing.
 .PHONY: check-chains
 check-chains: $(BUILD)/final.def
-	python3 scripts/check_scan_chains.py --def $(BUILD)/4_place.def --sdc $(SDC_FILE) \
+	python3 scripts/check_scan_chains.py --def $(BUILD)/4_place.def --sdc $(SDC_FILE) --chain-flops 17152 \
 	    --chains $(BUILD)/reports/4_place_scan_chains.txt
-	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) \
+	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops 17152 \
 	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 check-flow: $(BUILD)/4_place.def
@@ -134,7 +134,7 @@ check-flow: $(BUILD)/4_place.def
 check-route: $(BUILD)/final.def
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 7_eco --hold --routed \
 	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log $(BUILD)/7_eco.log $(BUILD)/7_eco_report.log
-	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) \
+	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops 17152 \
 	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 test-floorplan: $(PLATFORM_FILES)
@@ -178,6 +178,7 @@ ci-flow:
 	$(MAKE) check-flow
 	$(MAKE) route eco gds
 	$(MAKE) check-route
+	$(MAKE) check-spares
 
 ci-early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
@@ -239,7 +240,8 @@ FIGURES := $(CHECKS)/figures.json
 ROUTED_DB = $(BUILD)/7_eco.odb
 ROUTED_DEF = $(BUILD)/final.def
 GDS ?= $(BUILD)/final.gds
-CHECK_STEPS := check-reset-x check-reset-x-netlist check-reset-x-routed check-gating check-cells check-straps check-gds check-idle-power
+CHECK_STEPS := check-reset-x check-reset-x-netlist check-reset-x-routed check-gating check-cells check-straps check-gds check-idle-power \
+    check-spares
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -273,6 +275,16 @@ check-gating: $(ROUTED_DEF)
 
 check-cells: $(ROUTED_DEF)
 	python3 scripts/check_cells.py --def $(ROUTED_DEF) --netlist $(NETLIST) --lefs $(PLATFORM_LEFS) --figures $(FIGURES)
+
+# Reach and capacity of the spare islands on the placed and the routed layout,
+# with the mapping reach derived from the slow corner of the weakest spares
+SPARE_LIBERTY := $(foreach group,AO SIMPLE,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_211120.lib.gz)
+.PHONY: check-spares
+check-spares: $(BUILD)/4_place.def $(ROUTED_DEF)
+	python3 scripts/check_spares.py --def $(BUILD)/4_place.def --lefs $(PLATFORM_LEFS) --settings flow/spares.json \
+	    --liberty $(SPARE_LIBERTY) --rc $(PLATFORM_DIR)/setRC.tcl --key spares_placed --figures $(FIGURES)
+	python3 scripts/check_spares.py --def $(ROUTED_DEF) --lefs $(PLATFORM_LEFS) --settings flow/spares.json \
+	    --liberty $(SPARE_LIBERTY) --rc $(PLATFORM_DIR)/setRC.tcl --key spares_routed --figures $(FIGURES)
 
 check-straps: $(ROUTED_DEF)
 	python3 scripts/check_straps.py --def $(ROUTED_DEF) --lefs $(PLATFORM_DIR)/tech7.lef --figures $(FIGURES)
@@ -407,3 +419,126 @@ SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--r
 
 signoff-run: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/prs_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/full 2>&1 | tee build/signoff_full.log
+
+# METAL-ONLY ECO
+# TRIAL RTL AND SYNTHESIS
+# The change's RTL is a patch applied to a copy of rtl/ in the ECO build, and
+# its design.json names the copies. Synthesis of the copies is the reference of
+# the change, compared register by register with the base netlist.
+ECO_BUILD ?= build/eco_trial
+ECO_CHANGE ?= eco/trial
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+ECO_NETLIST = $(ECO_BUILD)/synth/$(TOP).v
+ECO_ADDED_REGISTERS ?= 1
+.PHONY: eco-trial-rtl eco-trial-synth
+
+$(ECO_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; sha256sum $(sort $(INPUTS_$*)) | sha256sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+
+INPUTS_eco_rtl = $(DESIGN_JSON) $(wildcard rtl/*) $(ECO_CHANGE)/rtl.patch
+eco-trial-rtl: $(ECO_BUILD)/rtl.done
+$(ECO_BUILD)/rtl.done: $(ECO_STAMPS)/eco_rtl.sum
+	rm -rf $(ECO_BUILD)/rtl $@
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_CHANGE)/rtl.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	    d["inc"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["inc"] or []]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_BUILD) $(ECO_DESIGN_JSON)
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_DESIGN_JSON): $(ECO_BUILD)/rtl.done ;
+
+INPUTS_eco_synth = $(BUILD)/parameters $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE) \
+    $(PLATFORM_FILES)
+eco-trial-synth: $(ECO_NETLIST)
+	python3 scripts/compare_registers.py --base $(NETLIST) --changed $(ECO_NETLIST) --added $(ECO_ADDED_REGISTERS) \
+	    --report $(ECO_BUILD)/synth/register_diff.txt
+$(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
+	mkdir -p $(@D)
+	TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RESULT_DIR=$(@D) \
+	    $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+
+$(foreach stage,eco_rtl eco_synth,$(eval $(ECO_STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
+
+# The change's behaviour, from the ports: HEADER_ERRORS saturates and sets its
+# overflow bit. The routed run simulates the netlist of DATABASE, by default
+# the trial's final database.
+.PHONY: eco-trial-test eco-trial-test-routed
+eco-trial-test: $(ECO_BUILD)/rtl.done
+	RTL_FILES="$(ECO_RTL_FILES)" $(ECO_TRIAL_SIM) rtl $(ECO_BUILD)/test_rtl
+
+eco-trial-test-routed:
+	DATABASE=$(or $(DATABASE),$(ECO_BUILD)/final.odb) $(ECO_TRIAL_SIM) routed $(ECO_BUILD)/test_routed
+
+# LAYOUT OF THE CHANGE
+# The change is mapped onto the base layout's spare cells, with only its nets
+# routed again in a scratch copy that holds every other net's wiring, spliced
+# into the base DEF and timed against the base in both modes at every corner.
+# Nothing is written into the base build.
+ECO_MAP_REPORT ?= $(ECO_BUILD)/reports/metal_eco_map.txt
+METAL_ECO := ECO_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_BASE_DEF=$(BUILD)/final.def
+.PHONY: eco-trial eco-trial-map eco-trial-global eco-trial-route eco-trial-timing eco-trial-gds
+
+INPUTS_metal_map = $(LAYOUT_SCRIPTS) flow/metal_eco_map.tcl $(ECO_CHANGE)/change.eco $(BUILD)/final.def
+INPUTS_metal_global = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl $(ECO_BUILD)/1_map.odb $(ECO_BUILD)/changed_nets.txt
+INPUTS_metal_route = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl scripts/check_held_nets.py $(ECO_BUILD)/changed_nets.txt \
+    $(ECO_BUILD)/3_scratch_global.odb $(BUILD)/final.def
+METAL_TIMING_SCRIPTS := $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/metal_eco_timing.tcl flow/extract.tcl
+INPUTS_metal_base_timing = $(METAL_TIMING_SCRIPTS) $(BUILD)/final.def
+INPUTS_metal_timing = $(METAL_TIMING_SCRIPTS) flow/metal_eco_report.py $(ECO_BUILD)/final.def $(ECO_BUILD)/timing/base.sum
+INPUTS_metal_gds = $(ECO_BUILD)/final.def $(PLATFORM_FILES)
+
+eco-trial: eco-trial-timing eco-trial-gds
+
+eco-trial-map: $(ECO_BUILD)/1_map.odb
+$(ECO_BUILD)/1_map.odb: $(ECO_STAMPS)/metal_map.sum
+	mkdir -p $(ECO_BUILD)/reports
+	ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_CHANGE_FILE=$(ECO_CHANGE)/change.eco ECO_BUILD=$(ECO_BUILD) \
+	    $(LAYOUT) flow/metal_eco_map.tcl 2>&1 | tee $(ECO_BUILD)/1_map.log
+$(ECO_BUILD)/changed_nets.txt: $(ECO_BUILD)/1_map.odb ;
+
+# The changed nets lose their wires in a patched DEF, and a scratch design read
+# from it routes them globally. CI stops here.
+eco-trial-global: $(ECO_BUILD)/3_scratch_global.odb
+$(ECO_BUILD)/3_scratch_global.odb: $(ECO_STAMPS)/metal_global.sum
+	METAL_ECO_STEP=patch $(METAL_ECO) $(LAYOUT) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/2_patch.log
+	METAL_ECO_STEP=global $(METAL_ECO) $(LAYOUT) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/3_global.log
+
+# Detailed route and antennas in the scratch design, the splice into the
+# patched DEF, and the comparison of every held net with the base.
+eco-trial-route: $(ECO_BUILD)/final.def
+$(ECO_BUILD)/final.def: $(ECO_STAMPS)/metal_route.sum
+	METAL_ECO_STEP=detailed $(METAL_ECO) $(LAYOUT) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/4_detailed.log
+	METAL_ECO_STEP=splice $(METAL_ECO) $(LAYOUT) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/5_splice.log
+	python3 scripts/check_held_nets.py --base $(BUILD)/final.def --final $@ --changed $(ECO_BUILD)/changed_nets.txt \
+	    --record $(ECO_BUILD)/reports/metal_eco_compare.txt 2>&1 | tee $(ECO_BUILD)/5_compare.log
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.def ;
+
+# The base is timed once for every change on it, and its tables' sum stands
+# for it among the inputs of the change's timing. The report stays in place
+# when the change misses a floor.
+METAL_TIMING := FUNC_SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=constraints/shift.sdc TIMING_SESSION="$(LAYOUT)" $(METAL_ECO)
+$(ECO_BUILD)/timing/base.sum: $(ECO_STAMPS)/metal_base_timing.sum
+	mkdir -p $(@D)
+	METAL_ECO_SIDE=base $(METAL_TIMING) $(LAYOUT) flow/metal_eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/6_timing_base.log
+	cat $(@D)/base_*.txt | sha256sum > $@
+
+eco-trial-timing: $(ECO_BUILD)/timing/trial.done
+$(ECO_BUILD)/timing/trial.done: $(ECO_STAMPS)/metal_timing.sum
+	METAL_ECO_SIDE=trial $(METAL_TIMING) $(LAYOUT) flow/metal_eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/6_timing.log
+	python3 flow/metal_eco_report.py --eco $(ECO_BUILD) --base $(BUILD)/final.def --map-report $(ECO_MAP_REPORT) \
+	    --out $(ECO_BUILD)/reports/eco_trial.txt
+	touch $@
+
+eco-trial-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_STAMPS)/metal_gds.sum
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(abspath $(ECO_BUILD)/final.def) -rd in_files="$(addprefix $(abspath $(PLATFORM_DIR))/,$(notdir $(KIT_GDS)))" \
+	    -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(PLATFORM_DIR))/asap7.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/7_gds.log
+
+$(foreach stage,metal_map metal_global metal_route metal_base_timing metal_timing metal_gds,$(eval $(ECO_STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 set_thread_count $::env(THREADS)
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports

@@ -36,6 +36,11 @@ foreach blockage $gap_blockages {
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SPARE CELLS
+# The islands go in once the chains are stitched and their pins placed, so
+# that neither sees them, and they are fixed before legalization.
+source $::env(FLOW_DIR)/spare_insert.tcl
+
 # PORT BUFFERS
 # Every port but the clock inputs gets a buffer of its own, after the scan
 # inputs have been joined to their chains. The buffer command leaves out the

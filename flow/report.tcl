@@ -70,7 +70,7 @@ proc report_stage {stage} {
     # CELLS
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-    set counts [dict create macro 0 tap 0 fill 0 cell 0 slvt 0]
+    set counts [dict create macro 0 tap 0 fill 0 cell 0 slvt 0 spare 0]
     set classes [dict create logic 0 tree 0 hold 0 repair 0 ports 0 scan 0]
     set cell_area 0.0
     set macro_area 0.0
@@ -92,6 +92,10 @@ proc report_stage {stage} {
             dict incr counts tap
             continue
         }
+        if {[is_spare $inst]} {
+            dict incr counts spare
+            continue
+        }
         dict incr counts cell
         if {[string match *_SL $name]} {
             dict incr counts slvt
@@ -103,7 +107,10 @@ proc report_stage {stage} {
     lappend lines "instances cells $cells taps [dict get $counts tap] macros [dict get $counts macro] fill [dict get $counts fill]"
     lappend lines "placed_instances without_macros $placed with_macros [expr {$placed + [dict get $counts macro]}]"
     lappend lines "instance_classes $classes taps [dict get $counts tap]"
-    # The share counts every standard cell but taps and fill.
+    lappend lines "spares [dict get $counts spare]"
+    # Spares are counted apart from the cells, the placed instances and the
+    # SLVT share, and their area is in the cell area. The share counts every
+    # other standard cell but taps and fill.
     lappend lines [format "slvt_share %.2f %d %d" [expr {100.0 * [dict get $counts slvt] / max($cells, 1)}] \
         [dict get $counts slvt] $cells]
     lappend lines [format "area cells %.1f macros %.1f core %.1f utilization %.2f" \

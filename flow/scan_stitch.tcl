@@ -14,7 +14,7 @@ proc tied_low {net} {
 }
 set gates_opened 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     set test_enable [$inst findITerm SE]
     set net [$test_enable getNet]
     if {$net ne "NULL"} {
@@ -70,6 +70,7 @@ set clock_sources [dict create]
 # its scan input through the multiplexer that the swap step put before it.
 set flops {}
 foreach inst [$block getInsts] {
+    if {[is_spare $inst]} continue
     set master [[$inst getMaster] getName]
     if {[string match DFFASRHQN* $master]} {
         set mux [$block findInst "[$inst getName]_scan_mux"]

@@ -14,7 +14,7 @@ set swapped 0
 set muxed {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match DFF* $master]} continue
+    if {![string match DFF* $master] || [is_spare $inst]} continue
     if {[string match DFFASRHQN* $master]} {
         lappend muxed $inst
         continue

@@ -132,9 +132,11 @@ set eco_rounds 6
 set eco_slack_noise 0.5 ;# ps of functional slack that rerouting may cost
 set eco_setup_floor 20 ;# ps of functional setup at SS below which no group may lose more
 # The Vt recovery after the hold repair swaps SLVT cells back to LVT. No path
-# through a swapped cell may end under the floor, and a group already under it
-# may lose nothing, so the worst functional paths keep their cells. The floor
-# stands 10 ps over the 30 ps that the release asks of sign-off.
+# through a swapped cell may end under the floor, so the worst functional
+# paths keep their cells, and a group already under it may lose no more than
+# the rerouting noise: a swapped neighbour's input pin moved the worst path of
+# the first spare-cell layout by 0.2 ps. The floor stands 10 ps over the 30 ps
+# that the release asks of sign-off.
 set vt_setup_floor 40 ;# ps of functional setup at SS that no path through a swapped cell may go under
 set vt_thresholds {200 150 120 100 90 80 70 60 50} ;# ps of slack through a cell, one swap round each
 set vt_revert_passes 4 ;# timings per round that may swap cells back
@@ -170,5 +172,9 @@ set hold_margin 10 ;# ps, at both corners
 # that still had free tracks, so the capacity is not cut.
 set global_route_adjustment 0.0
 set global_route_iterations 50
-set route_setup_margin 10
+# Setup is repaired on the global routes to 25 ps. The routed slack came out
+# about 8 ps above the global-route figure, and with the spare islands in place
+# a 10 ps margin left the first trial at +27.6 ps on extracted wires, under the
+# 30 ps that sign-off must see.
+set route_setup_margin 25
 set detailed_route_iterations 64

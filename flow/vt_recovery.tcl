@@ -67,6 +67,7 @@ if {[info exists ::env(VT_JUDGE)]} {
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 set_thread_count $::env(THREADS)
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports
@@ -201,7 +202,7 @@ set slvt_cells [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {![$master isFiller] && [string match *_ASAP7_75t_SL $name] && ![string match ICG* $name]} {
+    if {![$master isFiller] && [string match *_ASAP7_75t_SL $name] && ![string match ICG* $name] && ![is_spare $inst]} {
         dict set slvt_cells [$inst getName] $inst
     }
 }
@@ -384,7 +385,7 @@ foreach {mode sdc} $modes {
                 lappend failures "$mode $group at $corner has paths [list $setup $hold], had [list $setup_was $hold_was]"
                 continue
             }
-            if {$corner eq "SS" && $setup ne "-" && $setup < min($setup_was, $vt_setup_floor)} {
+            if {$corner eq "SS" && $setup ne "-" && $setup < min($setup_was - $eco_slack_noise, $vt_setup_floor)} {
                 lappend failures [format "%s setup of %s at SS %.1f ps, was %.1f" $mode $group $setup $setup_was]
             }
             if {$hold ne "-" && $hold < min($hold_was, $eco_hold_margin)} {

@@ -14,13 +14,14 @@ TOLERANCE = 0.5  # percent
 
 # Classes by the names that each stage gives its cells, as the stage summaries count them
 CLASS_NAMES = (
+    ("spare", ("spare_",)),
     ("tree", ("clkbuf_", "fe_clk_delay_")),
     ("hold", ("hold", "eco_hold_")),
     ("repair", ("rebuffer", "remap", "load_slew", "max_cap", "split", "wire", "gate_resize")),
     ("ports", ("input", "output", "port_")),
     ("scan", ("scan_",)),
 )
-CLASSES = ("logic", "taps", "hold", "repair", "tree", "ports", "scan")
+CLASSES = ("logic", "taps", "hold", "repair", "tree", "ports", "scan", "spare")
 ENDPOINTS = ("scan SI", "SRAM data", "SRAM other", "flop D", "output port", "other")
 SRAM_DATA_PINS = ("wd_in", "wdata_in")
 REASONS = (
@@ -35,7 +36,7 @@ REASONS = (
     "port buffers",
 )
 POWER_GROUPS = ("clock tree and gates", "registers", "combinational logic", "hold buffers", "repair cells",
-                "port buffers", "leakage")
+                "port buffers", "spare cells", "leakage")
 
 
 class Failed(Exception):
@@ -185,6 +186,9 @@ def summary_check(build, classes):
     words = listed.group(1).split()
     stage = {words[i]: int(words[i + 1]) for i in range(0, len(words) - 1, 2)}
     counted = Counter(classes.values())
+    # A stage summary without a spare class counts the spares as logic.
+    if "spare" not in stage:
+        counted["logic"] += counted.pop("spare", 0)
     problems = []
     if int(placed.group(1)) != len(classes):
         problems.append(f"placed {len(classes)} against the stage's {placed.group(1)}")
@@ -335,7 +339,9 @@ def power_groups(classes, instances, masters, clock_cells, power):
         if name not in power:
             raise Failed(f"the power report has no entry for {name}")
         internal, switching, leakage = power[name]
-        if name in clock_cells:
+        if kind == "spare":
+            group = "spare cells"
+        elif name in clock_cells:
             group = "clock tree and gates"
         elif kind == "hold":
             group = "hold buffers"
@@ -414,7 +420,7 @@ def build_report(args):
     masters = read_masters(work)
     drivers, loads = read_nets(work)
     classes = classify(instances, masters)
-    cells = [name for name, kind in classes.items() if kind != "taps"]
+    cells = [name for name, kind in classes.items() if kind not in ("taps", "spare")]
     slvt = sum(1 for name in cells if instances[name][0].endswith("_SL"))
     summary_check(build, classes)
     first, hold_lost = first_stages(work, classes)
@@ -431,8 +437,8 @@ def build_report(args):
                                                                          f"{len(classes):,}"]]
     out.append(table("Placed instances by class (names as the stage summaries count them)",
                      ["class", "instances"], rows))
-    out.append(f"SLVT share: {slvt:,} of {len(cells):,} cells, {100.0 * slvt / len(cells):.2f}% (taps and fill "
-               "excluded)\n")
+    out.append(f"SLVT share: {slvt:,} of {len(cells):,} cells, {100.0 * slvt / len(cells):.2f}% (taps, fill and "
+               "spare cells excluded)\n")
 
     # HOLD BUFFERS
     holds = [name for name, kind in classes.items() if kind == "hold"]
@@ -512,6 +518,12 @@ def build_report(args):
     rows.append(["sum", f"{grouped:.3f}", ""])
     out.append(table("Standard-cell power at full load by group, mW (TT, internal and switching; leakage apart)",
                      ["group", "mW", "share"], rows))
+    spares = [name for name, kind in classes.items() if kind == "spare"]
+    spare_leakage = sum(wired[name][2] for name in spares)
+    out.append(f"Spare cells: {len(spares):,}, with {groups['spare cells']:.3f} mW internal and switching (inputs "
+               f"tied) and {spare_leakage:.4f} mW of the leakage row.\n")
+    figures["spare_cells"] = {"count": len(spares), "dynamic_mw": round(groups["spare cells"], 4),
+                              "leakage_mw": round(spare_leakage, 4)}
     out.append(f"Total of the power report {total:.3f} mW, check-idle-power {check_total:.3f} mW (estimate, the "
                f"SRAMs have typical-only models); clock group {tables['full wires']['Clock'][3]:.3f} mW.\n")
     out.append(f"Idle window: {cell_total(tables['idle pins']):.3f} mW. Without the wires' capacitance, as the "

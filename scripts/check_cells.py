@@ -10,6 +10,7 @@ from layout_files import components, read_lefs, read_verilog, split_sections
 # Physical cells that carry no logic
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+SPARE = "spare_"
 
 
 def check(args):
@@ -26,13 +27,17 @@ def check(args):
         raise Failed(f"no LEF gives {', '.join(unknown[:4])}")
 
     # VT MIX
-    logic = [master for _, master, _ in placed
+    # Spare cells are LVT and idle until an ECO uses them, so they would only
+    # dilute the share.
+    cells = [(name, master) for name, master, _ in placed
              if "BLOCK" not in masters[master]["class"] and not PHYSICAL.match(master)]
+    spares = [master for name, master in cells if name.startswith(SPARE)]
+    logic = [master for name, master in cells if not name.startswith(SPARE)]
     slvt = sum(1 for master in logic if SLVT.search(master))
     share = 100.0 * slvt / len(logic)
     judge("SLVT share", share <= args.slvt_limit,
           f"{slvt} of {len(logic)} placed cells ({share:.1f}%, limit {args.slvt_limit:g}%), "
-          f"fill, decap, taps and macros left out")
+          f"fill, decap, taps, macros and {len(spares)} spare cells left out")
 
     # STARTING UTILIZATION
     synthesized = Counter(master for master, _ in read_verilog(args.netlist)[1].values())
@@ -54,7 +59,8 @@ def check(args):
           f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core by synthesized cells "
           f"({cell_area:.1f} um2) and macros ({macro_area:.1f} um2), target {args.utilization:g}% "
           f"within {args.tolerance:g} points")
-    return results, {"slvt_share_pct": round(share, 2), "start_utilization_pct": round(utilization, 2)}
+    return results, {"slvt_share_pct": round(share, 2), "start_utilization_pct": round(utilization, 2),
+                     "spare_cells": len(spares)}
 
 
 def main():

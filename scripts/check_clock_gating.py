@@ -10,6 +10,7 @@ from layout_files import components, nets, read_lefs, read_verilog, split_sectio
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE = "spare_"
 
 
 def read_def(path):
@@ -71,9 +72,13 @@ def trace(ports, instances, aliases, masters):
                 return path, f"{master} {name}"
         return path, "a loop"
 
-    flops = {}
+    # Spare flops sit with their clock tied low until an ECO uses them, so
+    # they are counted apart and kept out of the share.
+    flops, spares = {}, 0
     for name, (master, pins) in instances.items():
-        if FLOP.match(master):
+        if FLOP.match(master) and name.startswith(SPARE):
+            spares += 1
+        elif FLOP.match(master):
             net = pins.get("CLK")
             if net is None:
                 raise Failed(f"flop {name} has no clock net")
@@ -81,7 +86,7 @@ def trace(ports, instances, aliases, masters):
             memo.setdefault(net, flops[name])
     if not flops:
         raise Failed("no flops found")
-    return flops
+    return flops, spares
 
 
 def unit_of(name):
@@ -125,8 +130,10 @@ def check(args):
     if args.def_file:
         sources.append(("layout", args.def_file, read_def, "gated_flop_pct"))
     for label, path, reader, key in sources:
-        flops = trace(*reader(path), masters)
+        flops, spares = trace(*reader(path), masters)
+        print(f"      {label}: {spares} spare flops, left out of the share")
         figures[key] = round(summarize(label, flops, divider, judge, args.limit, args.examples), 2)
+        figures[f"spare_flops_{label}"] = spares
     return results, figures
 
 

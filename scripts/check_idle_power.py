@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import sys
@@ -47,6 +48,28 @@ def power_table(path):
     return rows, int(annotated.group(1)), int(unannotated.group(1)), basis.group(1)
 
 
+def spare_power(path):
+    # Spare count and leakage in mW as the power run states them, or None
+    # where the run predates the spare cells
+    text = read(path)
+    count = re.search(r"^spare_cells (\d+)\s*$", text, re.M)
+    if not count:
+        return None
+    if int(count.group(1)) == 0:
+        return 0, 0.0, 0.0
+    report = re.search(r"^spare_power (\S+)\s*$", text, re.M)
+    if not report:
+        raise Failed(f"{path} counts {count.group(1)} spare cells without their power report")
+    try:
+        entries = json.loads(read(report.group(1)))
+    except json.JSONDecodeError as error:
+        raise Failed(f"{report.group(1)} is not a power report: {error}")
+    if len(entries) != int(count.group(1)):
+        raise Failed(f"{report.group(1)} gives {len(entries)} spare cells, the run counted {count.group(1)}")
+    return (len(entries), 1000.0 * sum(entry["leakage"] for entry in entries),
+            1000.0 * sum(entry["internal"] + entry["switching"] for entry in entries))
+
+
 def check(args):
     results = []
 
@@ -65,7 +88,7 @@ def check(args):
     # WINDOWS
     # Each run must stop at the end of its window, and every window mark that
     # it printed must fall where the RTL run put it.
-    power, bases = {}, set()
+    power, bases, spares = {}, set(), {}
     for window, (start, end) in WINDOWS.items():
         how, when = ended.get(window, ("no end", 0.0))
         log = read(os.path.join(work, f"{window}.log"))
@@ -86,6 +109,7 @@ def check(args):
         judge(f"{window} activity", share >= args.least_annotated,
               f"{annotated} of {annotated + unannotated} pins annotated ({share:.1f}%)")
         power[window] = rows
+        spares[window] = spare_power(os.path.join(work, f"{window}_power.log"))
     if len(power) < len(WINDOWS):
         return results, None
 
@@ -104,10 +128,19 @@ def check(args):
         basis = "wires extracted from the routed database"
     else:
         basis = "wires estimated from placement and clocks without their tree"
+    figures = {}
+    for window, found in spares.items():
+        if found is None:
+            print(f"      {window}: the power run does not count spare cells apart")
+        else:
+            count, leakage, dynamic = found
+            print(f"      {window}: {count} spare cells, inside the groups above, with {leakage:.4f} mW leakage and "
+                  f"{dynamic:.4f} mW internal and switching")
+            figures[f"spare_leakage_{window}_mw"] = round(leakage, 4)
     print(f"      estimate: standard cells at the typical corner, {basis}; the SRAM macros are left out, and "
           "their typical-only models set the loads and activity around them")
     return results, {"idle_power_pct": round(ratio, 2), "full_cell_power_mw": round(cells["full"], 3),
-                     "idle_cell_power_mw": round(cells["idle"], 3)}
+                     "idle_cell_power_mw": round(cells["idle"], 3), **figures}
 
 
 def main():

@@ -12,6 +12,8 @@ FRONT_END_LATCHES = ("scan_lockup_0_0", "scan_lockup_0_1")  # before and after t
 FIRST_STAGE = re.compile(r"\bstage1_q")
 MUX_SUFFIX = "_scan_mux"
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE = re.compile(r"^spare_i(\d{3})_")
+SPARE_TIED_PINS = {"SDF": ("CLK", "D", "SE", "SI"), "ICG": ("CLK", "ENA", "SE")}
 
 # Scan pins of release 1.0 (4_place.def and final.def agree): layer and centre in um
 SCAN_PINS = {
@@ -22,6 +24,10 @@ SCAN_PINS = {
         (12.396, 23.916, 31.164, 45.084, 53.052, 67.116, 72.3, 87.564,
          97.788, 99.9, 99.852, 99.804, 99.756, 100.14, 100.188, 100.236))},
 }
+
+
+def unescaped(name):
+    return name.replace("\\", "")
 
 
 def read_generated_clocks(path):
@@ -49,9 +55,11 @@ def read_listing(path):
     return [chains.get(index, []) for index in range(SCAN_CHAINS)]
 
 
-def check_chains(design, judge, generated=None, pins=None, listing=None):
+def check_chains(design, judge, generated=None, pins=None, listing=None, used_spares=(), chain_flops=None):
     """Trace every chain and judge it. The stitch rules that need the clocks
-    (generated), the scan pin table (pins) or the listing run only when given."""
+    (generated), the scan pin table (pins) or the listing run only when given.
+    Spare cells are a class of their own: off the chains, with their inputs
+    tied, unless listed as used."""
     nets = design["nets"]
     masters = {name: master for name, master, *_ in design["components"]}
     net_of = {(part, pin): net for net, ends in nets.items() for part, pin in ends}
@@ -129,15 +137,46 @@ def check_chains(design, judge, generated=None, pins=None, listing=None):
     judge("scan chains", not faults, faults[0] + (f" and {len(faults) - 1} more" if len(faults) > 1 else "")
           if faults else f"{SCAN_CHAINS} chains from scan_in to scan_out")
 
-    scan_flops = {name for name, master in masters.items()
-                  if master.startswith("SDF") or (master.startswith("DFFASRHQN") and name + MUX_SUFFIX in masters)}
+    spares = {name for name in masters if SPARE.match(unescaped(name))}
+    scan_flops = {name for name, master in masters.items() if name not in spares
+                  and (master.startswith("SDF") or (master.startswith("DFFASRHQN") and name + MUX_SUFFIX in masters))}
     lengths = [sum(1 for part in chain if part in scan_flops) for chain in chains]
     chained = set().union(*chains) & scan_flops
     twice = sum(lengths) - len(chained)
     judge("chained flops", scan_flops and chained == scan_flops and not twice,
           f"{len(chained)} of {len(scan_flops)} scan flops on a chain" + (f", {twice} on two" if twice else ""))
-    judge("chain balance", len(lengths) == SCAN_CHAINS and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
-          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+    judge("chain balance", len(lengths) == SCAN_CHAINS and min(lengths) > 0 and max(lengths) - min(lengths) <= 1
+          and (chain_flops is None or sum(lengths) == chain_flops),
+          f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops"
+          + (f", {sum(lengths)} in all against {chain_flops}" if chain_flops is not None else ""))
+
+    # SPARE CELLS
+    # A spare flop or clock gate stays off the chains with every input on its
+    # island's tie-low net. One that an ECO used may take a clock on CLK and
+    # data on D (a flop) or ENA (a gate), but still neither shifts nor tests.
+    spare_clocked = sorted(name for name in spares if masters[name].startswith(tuple(SPARE_TIED_PINS)))
+    stitched = sorted(set().union(*chains) & spares)
+    untied = []
+    for name in spare_clocked:
+        low = f"spare_i{SPARE.match(unescaped(name)).group(1)}_lo"
+        kind = next(prefix for prefix in SPARE_TIED_PINS if masters[name].startswith(prefix))
+        for pin in SPARE_TIED_PINS[kind]:
+            net = net_of.get((name, pin))
+            if unescaped(name) in used_spares and pin in ("CLK", "D", "ENA"):
+                if pin == "CLK" and clock_source(net) is None:
+                    untied.append(f"used spare {name} has no clock on CLK")
+                continue
+            if net != low:
+                untied.append(f"{name} {pin} on {net or 'no net'}, not {low}")
+    flops = sum(1 for name in spare_clocked if masters[name].startswith("SDF"))
+    if stitched:
+        detail = f"spare {stitched[0]} is on a chain"
+    elif untied:
+        detail = untied[0] + (f" and {len(untied) - 1} more" if len(untied) > 1 else "")
+    else:
+        detail = (f"{flops} spare flops and {len(spare_clocked) - flops} spare clock gates off the chains and tied"
+                  + (f", {len(used_spares)} listed as used" if used_spares else ""))
+    judge("spare flops", not stitched and not untied, detail)
 
     # The shift simulation counts one inversion a flop, so buffers and
     # inverters between two elements must not add an odd number.
@@ -176,7 +215,7 @@ def check_chains(design, judge, generated=None, pins=None, listing=None):
     reached |= {part[:-len(MUX_SUFFIX)] for part, pin, inversions in loads
                 if pin == "B2" and part.endswith(MUX_SUFFIX) and inversions % 2 == 0}
     widest = max((sum(1 for part, pin in nets[net] if part != "PIN" and pin != "Y") for net in tree if net in nets), default=0)
-    enabled = scan_flops | {name for name, master in masters.items() if master.startswith("ICG")}
+    enabled = scan_flops | {name for name, master in masters.items() if master.startswith("ICG") and name not in spares}
     missing = sorted(enabled - reached)
     judge("scan enable", enabled and not missing,
           f"{len(missing)} scan flops or clock gates not on scan_en, such as {missing[0]}" if missing
@@ -262,6 +301,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="functional constraints, for the generated clocks")
     parser.add_argument("--chains", help="chain listing that must give the DEF's order")
     parser.add_argument("--placed", help="placed DEF whose scan pins stand in for the table of release 1.0")
+    parser.add_argument("--chain-flops", type=int, help="scan flops that the chains must hold in all")
+    parser.add_argument("--used-spares", help="spare cells that an ECO used, one name a line")
     args = parser.parse_args()
     results = []
 
@@ -280,7 +321,11 @@ def main():
             if len(pins) != len(SCAN_PINS):
                 raise Failed(f"{args.placed} lacks scan pins")
         listing = read_listing(args.chains) if args.chains else None
-        check_chains(design, judge, generated, pins, listing)
+        used = set()
+        if args.used_spares:
+            with open(args.used_spares) as handle:
+                used = {unescaped(line.strip()) for line in handle if line.strip()}
+        check_chains(design, judge, generated, pins, listing, used, args.chain_flops)
     except (OSError, Failed, AttributeError, ValueError) as error:
         print(f"FAIL  check_scan_chains could not run: {error}")
         return 1

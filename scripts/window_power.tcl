@@ -38,3 +38,14 @@ if {$routed} {
 read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
 report_activity_annotation
 report_power
+
+# SPARE CELLS
+# The spares are in the netlist with their inputs tied, so they count in the
+# groups above and add leakage alone.
+set spares [get_cells -quiet spare_*]
+puts "spare_cells [llength $spares]"
+if {[llength $spares]} {
+    set spare_report [file rootname $::env(SAIF)]_spares.json
+    report_power -instances $spares -format json -digits 6 > $spare_report
+    puts "spare_power $spare_report"
+}

@@ -57,6 +57,44 @@ class Breakdown(unittest.TestCase):
             self.assertAlmostEqual(figures["power_mw"]["total"], 0.641)
             self.assertIn("PASS  breakdown", result.stdout)
 
+    def add_spare(self, case):
+        with open(os.path.join(case, "work", "instances.tsv"), "a") as handle:
+            handle.write("spare_i000_nand2_0\tNAND2x1_ASAP7_75t_L\tcell\n")
+        for report in ("power_full.json", "power_full_wires.json"):
+            path = os.path.join(case, "work", report)
+            with open(path) as handle:
+                entries = json.load(handle)
+            entries.append({"name": "spare_i000_nand2_0", "internal": 0.0, "switching": 0.0, "leakage": 2e-06,
+                            "total": 2e-06})
+            with open(path, "w") as handle:
+                json.dump(entries, handle)
+        edit(os.path.join(case, "work", "power.log"), "4.44e-04", "2.22e-04")
+        edit(os.path.join(case, "build", "reports", "7_eco_summary.txt"), "without_macros 12", "without_macros 13")
+
+    def test_spare_is_a_class_of_its_own(self):
+        # The stage summary may count the spares as logic or as a class of their own.
+        for summary in ("logic 5", "logic 4 spare 1"):
+            with tempfile.TemporaryDirectory() as folder:
+                case = copy_case(folder)
+                self.add_spare(case)
+                edit(os.path.join(case, "build", "reports", "7_eco_summary.txt"), "logic 4", summary)
+                result = run(case, folder)
+                self.assertEqual(result.returncode, 0, f"{summary}\n{result.stdout}")
+                with open(os.path.join(folder, "breakdown.json")) as handle:
+                    figures = json.load(handle)
+                self.assertEqual(figures["classes"]["spare"], 1)
+                self.assertEqual(figures["classes"]["logic"], 4)
+                self.assertEqual(figures["spare_cells"], {"count": 1, "dynamic_mw": 0.0, "leakage_mw": 0.002})
+                self.assertIn("Spare cells: 1, with 0.000 mW internal and switching", result.stdout)
+
+    def test_spare_counted_off_the_stage_summary_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            case = copy_case(folder)
+            self.add_spare(case)
+            result = run(case, folder)
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("logic 5 against the stage's 4", result.stdout)
+
     def test_missing_input_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             case = copy_case(folder)

@@ -30,6 +30,25 @@ class CheckCells(unittest.TestCase):
             with open(figures) as handle:
                 self.assertEqual(json.load(handle)["slvt_share_pct"], 75.0)
 
+    def test_spares_are_left_out_of_the_share(self):
+        with tempfile.TemporaryDirectory() as folder:
+            with open(os.path.join(CASE, "placed.def")) as handle:
+                text = handle.read()
+            spares = ("    - spare_i000_nand2_0 NAND2x1_ASAP7_75t_L + FIXED ( 6480 0 ) FS ;\n"
+                      "    - spare_i000_sdfh_0 SDFHx1_ASAP7_75t_L + FIXED ( 7560 0 ) FS ;\n")
+            text = text.replace("COMPONENTS 6 ;\n", "COMPONENTS 8 ;\n" + spares)
+            placed = os.path.join(folder, "placed.def")
+            with open(placed, "w") as handle:
+                handle.write(text)
+            figures = os.path.join(folder, "figures.json")
+            result = run(placed, figures)
+            self.assertIn("FAIL  SLVT share: 3 of 4 placed cells (75.0%", result.stdout)
+            self.assertIn("and 2 spare cells left out", result.stdout)
+            with open(figures) as handle:
+                recorded = json.load(handle)
+            self.assertEqual(recorded["slvt_share_pct"], 75.0)
+            self.assertEqual(recorded["spare_cells"], 2)
+
     def test_missing_def_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             figures = os.path.join(folder, "figures.json")

@@ -30,6 +30,25 @@ class CheckClockGating(unittest.TestCase):
             with open(figures) as handle:
                 self.assertEqual(json.load(handle)["gated_flop_synth_pct"], 25.0)
 
+    def test_spare_flops_are_left_out_of_the_share(self):
+        with tempfile.TemporaryDirectory() as folder:
+            with open(os.path.join(CASE, "synth.v")) as handle:
+                text = handle.read()
+            spares = ("  TIELOx1_ASAP7_75t_L spare_i000_tielo (\n    .L(spare_i000_lo)\n  );\n"
+                      "  SDFHx1_ASAP7_75t_L spare_i000_sdfh_0 (\n    .CLK(spare_i000_lo),\n    .D(spare_i000_lo),\n"
+                      "    .SE(spare_i000_lo),\n    .SI(spare_i000_lo)\n  );\n")
+            netlist = os.path.join(folder, "synth.v")
+            with open(netlist, "w") as handle:
+                handle.write(text.replace("endmodule", spares + "endmodule"))
+            figures = os.path.join(folder, "figures.json")
+            result = run(netlist, figures)
+            self.assertIn("FAIL  gated flops (synthesized): 1 of 4 flops behind a clock gate (25.0%", result.stdout)
+            self.assertIn("synthesized: 1 spare flops, left out of the share", result.stdout)
+            with open(figures) as handle:
+                recorded = json.load(handle)
+            self.assertEqual(recorded["gated_flop_synth_pct"], 25.0)
+            self.assertEqual(recorded["spare_flops_synthesized"], 1)
+
     def test_missing_netlist_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             result = run(os.path.join(CASE, "absent.v"), os.path.join(folder, "figures.json"))

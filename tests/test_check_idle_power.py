@@ -63,6 +63,36 @@ class CheckIdlePower(unittest.TestCase):
             self.assertEqual(result.returncode, 1)
             self.assertIn("shows no wire capacitance on the clock port's net", result.stdout)
 
+    def add_spares(self, work, listed=True):
+        for window in ("full", "idle"):
+            report = os.path.join(work, f"{window}_pins_spares.json")
+            with open(report, "w") as handle:
+                json.dump([{"name": f"spare_i000_nand2_{index}", "internal": 0.0, "switching": 0.0, "leakage": 1.5e-06,
+                            "total": 1.5e-06} for index in range(2)], handle)
+            with open(os.path.join(work, f"{window}_power.log"), "a") as handle:
+                handle.write("spare_cells 2\n" + (f"spare_power {report}\n" if listed else ""))
+
+    def test_spares_are_reported_apart(self):
+        with tempfile.TemporaryDirectory() as folder:
+            work = os.path.join(folder, "work")
+            shutil.copytree(CASE, work)
+            self.add_spares(work)
+            figures = os.path.join(folder, "figures.json")
+            result = run(work, figures)
+            self.assertIn("FAIL  idle power: 4.000 mW idle over 10.000 mW at full load, 40.0%", result.stdout)
+            self.assertIn("full: 2 spare cells, inside the groups above, with 0.0030 mW leakage", result.stdout)
+            with open(figures) as handle:
+                self.assertEqual(json.load(handle)["spare_leakage_full_mw"], 0.003)
+
+    def test_spares_without_their_report_fail(self):
+        with tempfile.TemporaryDirectory() as folder:
+            work = os.path.join(folder, "work")
+            shutil.copytree(CASE, work)
+            self.add_spares(work, listed=False)
+            result = run(work, os.path.join(folder, "figures.json"))
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("counts 2 spare cells without their power report", result.stdout)
+
 
 if __name__ == "__main__":
     unittest.main()

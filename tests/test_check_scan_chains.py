@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -207,6 +208,83 @@ class CheckStitchRules(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertEqual(verdicts.get("chain listing"), "FAIL", result.stdout)
         self.assertIn("such as chain 6", result.stdout)
+
+    def run_spare_case(self, fault=None, used=None):
+        # The sound design with one island's spare flops and clock gate, tied
+        # low, and a fault at most
+        with open(os.path.join(STITCH_CASES, "sound.def")) as handle:
+            text = handle.read()
+        low = {"spare_i000_sdfh_0": ["CLK", "D", "SE", "SI"], "spare_i000_sdfh_1": ["CLK", "D", "SE", "SI"],
+               "spare_i000_icg_0": ["CLK", "ENA", "SE"]}
+        nets = []
+        if fault == "stitched":
+            low["spare_i000_sdfh_0"].remove("SI")
+            text = text.replace("- c3_a_qn ( c3_a QN ) ( c3_b SI )", "- c3_a_qn ( c3_a QN ) ( spare_i000_sdfh_0 SI )")
+            nets.append("    - spare_stitch ( spare_i000_sdfh_0 QN ) ( c3_b SI ) + USE SIGNAL ;")
+        if fault == "scan_enable":
+            low["spare_i000_sdfh_1"].remove("SE")
+            text = text.replace("- scan_en ( PIN scan_en )", "- scan_en ( PIN scan_en ) ( spare_i000_sdfh_1 SE )")
+        if used:
+            low["spare_i000_sdfh_1"] = ["SE", "SI"]
+            text = text.replace("- core_clk_leaf ( core_leaf Y )", "- core_clk_leaf ( core_leaf Y ) ( spare_i000_sdfh_1 CLK )")
+            nets.append("    - eco_data ( c3_a QN ) ( spare_i000_sdfh_1 D ) + USE SIGNAL ;")
+        ends = " ".join(f"( {name} {pin} )" for name, pins in low.items() for pin in pins)
+        nets.append(f"    - spare_i000_lo ( spare_i000_tielo L ) {ends} + USE SIGNAL ;")
+        parts = [f"    - {name} {master} + PLACED ( 20000 20000 ) N ;" for name, master in (
+            ("spare_i000_sdfh_0", "SDFHx1_ASAP7_75t_L"), ("spare_i000_sdfh_1", "SDFHx1_ASAP7_75t_L"),
+            ("spare_i000_icg_0", "ICGx1_ASAP7_75t_L"), ("spare_i000_tielo", "TIELOx1_ASAP7_75t_L"))]
+        text = re.sub(r"^(COMPONENTS \d+ ;\n)", lambda match: match.group(1) + "\n".join(parts) + "\n", text, flags=re.M)
+        text = re.sub(r"^(NETS \d+ ;\n)", lambda match: match.group(1) + "\n".join(nets) + "\n", text, flags=re.M)
+        with tempfile.TemporaryDirectory() as folder:
+            design = os.path.join(folder, "spares.def")
+            with open(design, "w") as handle:
+                handle.write(text)
+            command = [sys.executable, os.path.join(ROOT, "scripts", "check_scan_chains.py"), "--def", design,
+                       "--sdc", os.path.join(ROOT, "constraints", "func.sdc"), "--chains",
+                       os.path.join(STITCH_CASES, "sound_chains.txt")]
+            if used:
+                listing = os.path.join(folder, "used.txt")
+                with open(listing, "w") as handle:
+                    handle.write("\n".join(used) + "\n")
+                command += ["--used-spares", listing]
+            result = subprocess.run(command, capture_output=True, text=True)
+        verdicts = {}
+        for line in result.stdout.splitlines():
+            verdict, _, rest = line.partition("  ")
+            verdicts[rest.split(":")[0]] = verdict
+        return result, verdicts
+
+    def test_tied_spares_pass(self):
+        result, verdicts = self.run_spare_case()
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertEqual(verdicts.get("spare flops"), "PASS", result.stdout)
+        self.assertIn("2 spare flops and 1 spare clock gates off the chains and tied", result.stdout)
+        self.assertIn("16 chains of 4 to 5 flops, 65 in all against 65", self.run_length(65).stdout)
+
+    def run_length(self, count):
+        return subprocess.run(
+            [sys.executable, os.path.join(ROOT, "scripts", "check_scan_chains.py"),
+             "--def", os.path.join(STITCH_CASES, "sound.def"), "--sdc", os.path.join(ROOT, "constraints", "func.sdc"),
+             "--chain-flops", str(count)], capture_output=True, text=True)
+
+    def test_other_chain_length_fails(self):
+        result = self.run_length(64)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL  chain balance: 16 chains of 4 to 5 flops, 65 in all against 64", result.stdout)
+
+    def test_used_spare_with_a_clock_passes(self):
+        result, verdicts = self.run_spare_case(used=["spare_i000_sdfh_1"])
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("1 listed as used", result.stdout)
+
+    def test_spare_faults_fail(self):
+        expected = {"stitched": "spare spare_i000_sdfh_0 is on a chain",
+                    "scan_enable": "spare_i000_sdfh_1 SE on scan_en, not spare_i000_lo"}
+        for fault, message in expected.items():
+            result, verdicts = self.run_spare_case(fault)
+            self.assertEqual(result.returncode, 1, f"{fault}\n{result.stdout}")
+            self.assertEqual(verdicts.get("spare flops"), "FAIL", f"{fault}\n{result.stdout}")
+            self.assertIn(message, result.stdout, fault)
 
     def test_constraints_without_generated_clocks_fail(self):
         with tempfile.TemporaryDirectory() as folder:
