@@ -12,3 +12,6 @@ SCAN_SHIFT := tools/scan_sim.sh
 # Equivalence of the synthesized netlist with the RTL, in the build folder
 EQUIVALENCE := tools/equivalence.sh
 export EQUIVALENCE_SECONDS := 1800
+
+# Header error run of the ECO trial: rtl, netlist or routed, then the run's folder
+ECO_TRIAL_SIM := tools/eco_trial_sim.sh
