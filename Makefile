@@ -179,6 +179,8 @@ ci-flow:
 	$(MAKE) route eco gds
 	$(MAKE) check-route
 	$(MAKE) check-spares
+	$(MAKE) eco-map-bad
+	$(MAKE) eco-trial-global
 
 ci-early: $(BUILD)/4_place.def
 	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
@@ -500,6 +502,25 @@ $(ECO_BUILD)/1_map.odb: $(ECO_STAMPS)/metal_map.sum
 	ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_CHANGE_FILE=$(ECO_CHANGE)/change.eco ECO_BUILD=$(ECO_BUILD) \
 	    $(LAYOUT) flow/metal_eco_map.tcl 2>&1 | tee $(ECO_BUILD)/1_map.log
 $(ECO_BUILD)/changed_nets.txt: $(ECO_BUILD)/1_map.odb ;
+
+# The mapping refuses a gate with no free spare of its function within reach,
+# and a function that no spare serves; each bad case must fail with its reason.
+ECO_MAP_BAD := refused:refused unknown_function:no.spare.serves
+.PHONY: eco-map-bad
+eco-map-bad: $(BUILD)/final.def
+	@failed=""; \
+	for case in $(ECO_MAP_BAD); do \
+	    name=$${case%%:*}; work=$(ECO_BUILD)_bad/$$name; rm -rf $$work; mkdir -p $$work; \
+	    if ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_CHANGE_FILE=tests/cases/eco_map_bad/$$name.eco ECO_BUILD=$$work \
+	        $(LAYOUT) flow/metal_eco_map.tcl > $$work/map.log 2>&1; then \
+	        echo "FAIL  $$name: the mapping accepted a bad change"; failed="$$failed $$name"; \
+	    elif ! grep -q -E "metal ECO: .*$${case#*:}" $$work/map.log || test -e $$work/1_map.odb; then \
+	        echo "FAIL  $$name: the mapping failed without its reason"; tail -3 $$work/map.log; failed="$$failed $$name"; \
+	    else \
+	        echo "PASS  $$name: $$(grep -o -E "metal ECO: .*$${case#*:}.*" $$work/map.log | head -1)"; \
+	    fi; \
+	done; \
+	test -z "$$failed"
 
 # The changed nets lose their wires in a patched DEF, and a scratch design read
 # from it routes them globally. CI stops here.
