@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from check_scan_chains import SCAN_PINS, check_chains, read_generated_clocks
+from check_scan_chains import SCAN_PINS, SPARE, check_chains, read_generated_clocks, unescaped
 
 UPRIGHT = {"N", "FN", "S", "FS"}
 # The side that a macro's left-edge pins face after each upright orientation
@@ -247,12 +247,18 @@ def check(args):
 
     # SCAN
     flops = sum(count for master, count in synthesized.items() if master.startswith("DFF"))
-    names = {name for name, *_ in design["components"]}
-    muxed = {name for name, master, *_ in design["components"] if master.startswith("DFFASRHQN") and name + MUX_SUFFIX in names}
-    scan = sum(1 for name, master, *_ in design["components"] if master.startswith("SDF") or name in muxed)
-    plain = [name for name, master, *_ in design["components"] if master.startswith("DFF") and name not in muxed]
+    # Spare flops (the spare_iNNN_ prefix) are placed after synthesis and stay off the chains; they are
+    # counted as a class of their own here and judged by the chain check's spare rule.
+    logic = [(name, master) for name, master, *_ in design["components"] if not SPARE.match(unescaped(name))]
+    spare_flops = sum(1 for name, master, *_ in design["components"]
+                      if SPARE.match(unescaped(name)) and master.startswith("SDF"))
+    names = {name for name, _ in logic}
+    muxed = {name for name, master in logic if master.startswith("DFFASRHQN") and name + MUX_SUFFIX in names}
+    scan = sum(1 for name, master in logic if master.startswith("SDF") or name in muxed)
+    plain = [name for name, master in logic if master.startswith("DFF") and name not in muxed]
     judge("scan flops", flops > 0 and scan == flops and not plain,
-          f"{scan} scan flops for {flops} synthesized flops" + (f", {len(plain)} left plain such as {plain[0]}" if plain else ""))
+          f"{scan} scan flops for {flops} synthesized flops, {spare_flops} spare flops apart"
+          + (f", {len(plain)} left plain such as {plain[0]}" if plain else ""))
     if args.sdc:
         check_chains(design, judge, read_generated_clocks(args.sdc), SCAN_PINS)
     else:

@@ -2,6 +2,7 @@
 import os
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -34,8 +35,36 @@ class CheckFloorplan(unittest.TestCase):
              "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS]],
             capture_output=True, text=True)
         self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertIn("FAIL  scan flops: 1 scan flops for 2 synthesized flops, 1 left plain such as u_async\n",
+        self.assertIn("FAIL  scan flops: 1 scan flops for 2 synthesized flops, 0 spare flops apart, 1 left plain such as u_async\n",
                       result.stdout)
+
+    def test_spare_flop_is_counted_apart(self):
+        # A spare flop is neither a synthesized flop nor one left plain; a flop
+        # without the spare prefix is a scan flop too many.
+        case = os.path.join(ROOT, "tests", "cases", "floorplan_async")
+        with open(os.path.join(case, "placed.def")) as handle:
+            text = handle.read()
+        outcomes = {}
+        for name in ("spare_i000_sdfh_0", "extra_sdfh_0"):
+            added = text.replace("COMPONENTS 4 ;", "COMPONENTS 5 ;").replace(
+                "END COMPONENTS", f"    - {name} SDFHx1_ASAP7_75t_L + PLACED ( 80000 2160 ) N ;\nEND COMPONENTS")
+            with tempfile.TemporaryDirectory() as folder:
+                design = os.path.join(folder, "placed.def")
+                with open(design, "w") as handle:
+                    handle.write(added)
+                result = subprocess.run(
+                    [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+                     "--def", design, "--netlist", os.path.join(case, "synth.v"),
+                     "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+                     "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS]],
+                    capture_output=True, text=True)
+            outcomes[name] = next(line for line in result.stdout.splitlines() if "scan flops:" in line)
+        self.assertEqual(outcomes["spare_i000_sdfh_0"],
+                         "FAIL  scan flops: 1 scan flops for 2 synthesized flops, 1 spare flops apart, "
+                         "1 left plain such as u_async")
+        self.assertEqual(outcomes["extra_sdfh_0"],
+                         "FAIL  scan flops: 2 scan flops for 2 synthesized flops, 0 spare flops apart, "
+                         "1 left plain such as u_async")
 
     def test_missing_file_fails(self):
         result = subprocess.run(
