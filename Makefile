@@ -331,6 +331,9 @@ picture: $(BUILD)/final.def
 	    | tee $(BUILD)/7_picture.log
 	LEFS="$(PLATFORM_LEFS)" IMAGE=$(IMAGES)/routed_layout.png $(PICTURE) flow/picture_final.tcl 2>&1 \
 	    | tee -a $(BUILD)/7_picture.log
+	$(or $(PYTHON_EXE),python3) scripts/spare_picture.py --def $(BUILD)/final.def \
+	    --lefs $(filter-out %/tech7.lef,$(PLATFORM_LEFS)) --out $(IMAGES)/spare_islands.png 2>&1 \
+	    | tee -a $(BUILD)/7_picture.log
 
 # IR ESTIMATE
 # The routed layout's static drop with the requirements' macro power, which
@@ -389,15 +392,20 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run checks breakdown ir-estimate scan-shift equivalence-routed handoff
+SIGNOFF_STEPS := signoff-run eco-trial-signoff eco-trial-test-routed checks breakdown ir-estimate scan-shift \
+    equivalence-routed handoff
 
 # The sign-off run goes side by side with the project's checks, which take
-# about 40 minutes one after the other, each step with a log of its own. Each
-# make writes its stage stamps through a file of its own first.
+# about 40 minutes one after the other, each step with a log of its own. The
+# metal-only trial is routed, signed off and run after the base's sign-off
+# run, so that one sign-off runs at a time. Each make writes its stage stamps
+# through a file of its own first.
+ECO_SIGNOFF_STEPS := signoff-run eco-trial-signoff eco-trial-test-routed
+
 signoff: gds
 	@mkdir -p $(BUILD)/signoff_steps; \
 	rm -f $(BUILD)/signoff_steps/verdicts.txt; \
-	for step in signoff-run "$(filter-out signoff-run,$(SIGNOFF_STEPS))"; do \
+	for step in "$(ECO_SIGNOFF_STEPS)" "$(filter-out $(ECO_SIGNOFF_STEPS),$(SIGNOFF_STEPS))"; do \
 	    ( for target in $$step; do \
 	        echo "=== $$target"; \
 	        $(MAKE) --no-print-directory $$target > $(BUILD)/signoff_steps/$$target.log 2>&1 \
@@ -433,7 +441,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_NETLIST = $(ECO_BUILD)/synth/$(TOP).v
-ECO_ADDED_REGISTERS ?= 1
+ECO_ADDED_REGISTERS ?= 2
 .PHONY: eco-trial-rtl eco-trial-synth
 
 $(ECO_STAMPS)/%.sum: FORCE
@@ -473,7 +481,7 @@ $(foreach stage,eco_rtl eco_synth,$(eval $(ECO_STAMPS)/$(stage).sum: $$(INPUTS_$
 eco-trial-test: $(ECO_BUILD)/rtl.done
 	RTL_FILES="$(ECO_RTL_FILES)" $(ECO_TRIAL_SIM) rtl $(ECO_BUILD)/test_rtl
 
-eco-trial-test-routed:
+eco-trial-test-routed: $(if $(DATABASE),,$(ECO_BUILD)/final.def)
 	DATABASE=$(or $(DATABASE),$(ECO_BUILD)/final.odb) $(ECO_TRIAL_SIM) routed $(ECO_BUILD)/test_routed
 
 # LAYOUT OF THE CHANGE
@@ -485,7 +493,7 @@ ECO_MAP_REPORT ?= $(ECO_BUILD)/reports/metal_eco_map.txt
 METAL_ECO := ECO_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_BASE_DEF=$(BUILD)/final.def
 .PHONY: eco-trial eco-trial-map eco-trial-global eco-trial-route eco-trial-timing eco-trial-gds
 
-INPUTS_metal_map = $(LAYOUT_SCRIPTS) flow/metal_eco_map.tcl $(ECO_CHANGE)/change.eco $(BUILD)/final.def
+INPUTS_metal_map = $(LAYOUT_SCRIPTS) flow/metal_eco_map.tcl $(ECO_CHANGE)/change.eco $(BUILD)/final.def $(BUILD)/reports/5_cts_scan_chains.txt
 INPUTS_metal_global = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl $(ECO_BUILD)/1_map.odb $(ECO_BUILD)/changed_nets.txt
 INPUTS_metal_route = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl scripts/check_held_nets.py $(ECO_BUILD)/changed_nets.txt \
     $(ECO_BUILD)/3_scratch_global.odb $(BUILD)/final.def
@@ -500,18 +508,20 @@ eco-trial-map: $(ECO_BUILD)/1_map.odb
 $(ECO_BUILD)/1_map.odb: $(ECO_STAMPS)/metal_map.sum
 	mkdir -p $(ECO_BUILD)/reports
 	ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_CHANGE_FILE=$(ECO_CHANGE)/change.eco ECO_BUILD=$(ECO_BUILD) \
+	    ECO_SCAN_LISTING=$(BUILD)/reports/5_cts_scan_chains.txt \
 	    $(LAYOUT) flow/metal_eco_map.tcl 2>&1 | tee $(ECO_BUILD)/1_map.log
 $(ECO_BUILD)/changed_nets.txt: $(ECO_BUILD)/1_map.odb ;
 
 # The mapping refuses a gate with no free spare of its function within reach,
 # and a function that no spare serves; each bad case must fail with its reason.
-ECO_MAP_BAD := refused:refused unknown_function:no.spare.serves
+ECO_MAP_BAD := refused:refused unknown_function:no.spare.serves island:in.island.i029 chains:has.a.chain.hop.free
 .PHONY: eco-map-bad
 eco-map-bad: $(BUILD)/final.def
 	@failed=""; \
 	for case in $(ECO_MAP_BAD); do \
 	    name=$${case%%:*}; work=$(ECO_BUILD)_bad/$$name; rm -rf $$work; mkdir -p $$work; \
 	    if ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_CHANGE_FILE=tests/cases/eco_map_bad/$$name.eco ECO_BUILD=$$work \
+	        ECO_SCAN_LISTING=$(BUILD)/reports/5_cts_scan_chains.txt \
 	        $(LAYOUT) flow/metal_eco_map.tcl > $$work/map.log 2>&1; then \
 	        echo "FAIL  $$name: the mapping accepted a bad change"; failed="$$failed $$name"; \
 	    elif ! grep -q -E "metal ECO: .*$${case#*:}" $$work/map.log || test -e $$work/1_map.odb; then \
@@ -563,3 +573,12 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMPS)/metal_gds.sum
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/7_gds.log
 
 $(foreach stage,metal_map metal_global metal_route metal_base_timing metal_timing metal_gds,$(eval $(ECO_STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
+
+# SIGN-OFF OF THE CHANGE
+# The change's layout is signed off against the base's final DEF, with its own
+# configuration and folder, after the base's own sign-off run.
+ECO_SIGNOFF_GROUPS := frozen,equiv,rtl,timing,layout,decks,function
+.PHONY: eco-trial-signoff
+eco-trial-signoff: eco-trial eco-trial-synth
+	$(SIGNOFF) run signoff/eco_trial.toml --only $(ECO_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) --out build/signoff/eco_trial \
+	    2>&1 | tee build/signoff_eco_trial.log

@@ -23,9 +23,9 @@ set reach_dbu [expr {round($spare_map_reach * $dbu)}]
 # Each function of a change takes a spare of its own type first, and else one
 # of the stated combinations, whose extra inputs go to the island's tie nets:
 # an AOI21 or AOI22 with its B inputs low is a NAND2, an OAI21 or OAI22 with
-# its B inputs high a NOR2, an AO22 with its B inputs low an AND2, and one
-# with an input of each pair high an OR2. Pins of the change on the left, of the cell on the
-# right.
+# its B inputs high a NOR2, an AO22 with its B inputs low an AND2, one with an
+# input of each pair high an OR2, and an XNOR2 with B low or an XOR2 with B
+# high an inverter. Pins of the change on the left, of the cell on the right.
 set functions {
     nand2 {{nand2 {A A B B Y Y} {}} {aoi21 {A A1 B A2 Y Y} {B lo}} {aoi22 {A A1 B A2 Y Y} {B1 lo B2 lo}}}
     nor2 {{nor2 {A A B B Y Y} {}} {oai21 {A A1 B A2 Y Y} {B hi}} {oai22 {A A1 B A2 Y Y} {B1 hi B2 hi}}}
@@ -33,7 +33,7 @@ set functions {
     or2 {{or2 {A A B B Y Y} {}} {ao22 {A A1 B B1 Y Y} {A2 hi B2 hi}}}
     xor2 {{xor2 {A A B B Y Y} {}}}
     xnor2 {{xnor2 {A A B B Y Y} {}}}
-    inv {{inv {A A Y Y} {}}}
+    inv {{inv {A A Y Y} {}} {xnor2 {A A Y Y} {B lo}} {xor2 {A A Y Y} {B hi}}}
     buf {{buf {A A Y Y} {}} {hb4 {A A Y Y} {}}}
     hb4 {{hb4 {A A Y Y} {}}}
     aoi21 {{aoi21 {A1 A1 A2 A2 B B Y Y} {}}}
@@ -100,7 +100,10 @@ proc find_iterm {reference} {
 }
 
 # THE CHANGE
+# A gate may name the island that must hold it, where timing wants a group of
+# gates side by side; the reach still applies.
 set gates {}
+set gate_island [dict create]
 set moves {}
 set channel [open $::env(ECO_CHANGE_FILE)]
 set number 0
@@ -115,10 +118,13 @@ foreach line [split [read $channel] \n] {
     }
     switch [lindex $line 0] {
         gate {
-            if {$count != 4} {
-                error "metal ECO: line $number: gate NAME FUNCTION {PIN REF ...}"
+            if {$count != 4 && !($count == 6 && [lindex $line 4] eq "island")} {
+                error "metal ECO: line $number: gate NAME FUNCTION {PIN REF ...} ?island iNNN?"
             }
-            lassign $line - name function connections
+            lassign $line - name function connections - island
+            if {$count == 6} {
+                dict set gate_island $name $island
+            }
             if {![dict exists $functions $function]} {
                 error "metal ECO: line $number: no spare serves function $function"
             }
@@ -289,7 +295,7 @@ foreach gate $gates {
             }
         }
     }
-    if {![llength $points]} {
+    if {![llength $points] && ![dict exists $gate_island $name]} {
         error "metal ECO: gate $name (line $number) has no placed point to map near"
     }
     set best {}
@@ -300,6 +306,9 @@ foreach gate $gates {
             continue
         }
         foreach inst [dict get $free $type] {
+            if {[dict exists $gate_island $name] && [dict get $island_of [$inst getName]] ne [dict get $gate_island $name]} {
+                continue
+            }
             set here [centre $inst]
             set far 0
             foreach places $points {
@@ -329,7 +338,8 @@ foreach gate $gates {
             puts "metal ECO: a point of $name: [lmap place $places { lmap value $place { um $value } }]"
         }
         set closest [expr {$nearest eq {} ? "none is free" : "the nearest free, [lindex $nearest 0], lies [um [lindex $nearest 1]] um from the farthest"}]
-        error "metal ECO: refused gate $name ($function, line $number): no free spare within $spare_map_reach um of its [llength $points] points; $closest"
+        set within [expr {[dict exists $gate_island $name] ? " in island [dict get $gate_island $name]" : ""}]
+        error "metal ECO: refused gate $name ($function, line $number): no free spare$within within $spare_map_reach um of its [llength $points] points; $closest"
     }
     lassign $best inst far type pin_map ties pull
     dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $inst]
@@ -378,9 +388,9 @@ proc join_net {term net} {
 }
 
 # A flop's clock leaf: the clock net of the nearest base flop that matches.
-proc leaf_net {pattern spare} {
+proc leaf_net {pattern spare scanned} {
     global block
-    set best {}
+    set candidates {}
     foreach inst [$block getInsts] {
         if {![regexp -- $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
             continue
@@ -389,26 +399,50 @@ proc leaf_net {pattern spare} {
         if {$net eq "NULL"} {
             continue
         }
-        set far [distance [centre $spare] [centre $inst]]
-        if {$best eq {} || $far < [lindex $best 1]} {
-            set best [list $net $far [$inst getName]]
-        }
+        lappend candidates [list $net [distance [centre $spare] [centre $inst]] [$inst getName]]
     }
-    if {$best eq {}} {
+    if {![llength $candidates]} {
         error "metal ECO: no clocked cell matches $pattern"
     }
-    return $best
+
+    # A scanned flop takes the nearest leaf that still has a hop free for it.
+    foreach candidate [lsort -integer -index 1 $candidates] {
+        if {!$scanned || ![catch {scan_hop $spare [lindex $candidate 0] 0}]} {
+            return $candidate
+        }
+    }
+    error "metal ECO: no leaf of a cell matching $pattern has a chain hop free for [$spare getName]"
+}
+
+# Chains of the base, from the listing after the clock tree's reorder. Each
+# new flop goes into a chain that no other flop of the change went into, so
+# the chains stay within one flop of each other.
+set chain_of [dict create]
+set taken_chains {}
+set channel [open $::env(ECO_SCAN_LISTING)]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(\d+) \d+ (\S+)} $line -> chain name]} {
+        dict set chain_of $name $chain
+    }
+}
+close $channel
+if {![dict size $chain_of]} {
+    error "metal ECO: no chain in $::env(ECO_SCAN_LISTING)"
 }
 
 # A flop's chain hop: between two scan flops on its own clock net, where the
 # detour through it is shortest. The flop takes the hop's scan input net and
 # drives the next flop's scan input, so the chain keeps its clock and edge on
 # both sides and no lockup latch or port is passed.
-proc scan_hop {spare clock_net} {
+proc scan_hop {spare clock_net {take 1}} {
+    global chain_of taken_chains
     set best {}
     foreach term [$clock_net getITerms] {
         set next [$term getInst]
         if {$next eq $spare || [is_spare $next] || [$next findITerm SI] eq "NULL"} {
+            continue
+        }
+        if {![dict exists $chain_of [$next getName]] || [dict get $chain_of [$next getName]] in $taken_chains} {
             continue
         }
         set si_net [[$next findITerm SI] getNet]
@@ -421,7 +455,8 @@ proc scan_hop {spare clock_net} {
                 set previous [$source getInst]
             }
         }
-        if {$previous eq "" || [$previous findITerm CLK] eq "NULL" || [[$previous findITerm CLK] getNet] ne $clock_net} {
+        if {$previous eq "" || [is_spare $previous] || [$previous findITerm CLK] eq "NULL" \
+            || [[$previous findITerm CLK] getNet] ne $clock_net} {
             continue
         }
         set detour [expr {[distance [centre $previous] [centre $spare]] + [distance [centre $spare] [centre $next]] \
@@ -431,7 +466,10 @@ proc scan_hop {spare clock_net} {
         }
     }
     if {$best eq {}} {
-        error "metal ECO: no chain hop between two flops on [$clock_net getName]"
+        error "metal ECO: no chain hop between two flops on [$clock_net getName] in a chain that this change left alone"
+    }
+    if {$take} {
+        lappend taken_chains [dict get $chain_of [[lindex $best 0] getName]]
     }
     return $best
 }
@@ -453,7 +491,7 @@ foreach gate $gates {
             continue
         }
         if {[string match leaf:* $reference]} {
-            lassign [leaf_net [string range $reference 5 end] $inst] net far flop
+            lassign [leaf_net [string range $reference 5 end] $inst [expr {"scan" in $connections}]] net far flop
             set flop_clock $net
             lappend report [list clock $name [$net getName] $flop [um $far]]
         } else {

@@ -3,6 +3,12 @@ set_thread_count $::env(THREADS)
 set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
+
+# The changed nets route on M2 to M5. Above M5 the held nets' V6 cuts stand as
+# close as 0.13 um near x = 75 um, and two trials left the same V6 cut spacing
+# violation there against a held via, which the router cannot move. A changed
+# net runs 40 um at most from its spare.
+set metal_eco_top_layer M5
 set step $::env(METAL_ECO_STEP)
 set stage_start [clock seconds]
 set record_file $report_dir/metal_eco_$step.txt
@@ -257,8 +263,8 @@ switch $step {
 
         # GLOBAL ROUTE
         set route_start [clock seconds]
-        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-        set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+        set_routing_layers -signal $min_routing_layer-$metal_eco_top_layer -clock $min_clock_layer-$metal_eco_top_layer
+        set_global_routing_layer_adjustment $min_routing_layer-$metal_eco_top_layer $global_route_adjustment
         set congestion_report $report_dir/metal_eco_congestion.rpt
         file delete $congestion_report
         global_route -congestion_iterations $global_route_iterations -verbose -congestion_report_file $congestion_report
@@ -277,7 +283,7 @@ switch $step {
         read_db $eco_dir/3_scratch_global.odb
         set block [ord::get_db_block]
         set route_start [clock seconds]
-        detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $metal_eco_top_layer \
             -droute_end_iter $detailed_route_iterations -output_drc $report_dir/metal_eco_drc.rpt -verbose 1
         set violations [detailed_route_num_drvs]
 
@@ -289,7 +295,7 @@ switch $step {
         while {$antennas > 0 && $rounds < 3} {
             incr rounds
             repair_antennas -jumper_only
-            detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+            detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $metal_eco_top_layer \
                 -droute_end_iter $detailed_route_iterations -output_drc $report_dir/metal_eco_drc.rpt -verbose 1
             set violations [detailed_route_num_drvs]
             set antennas [check_antennas -report_file $report_dir/metal_eco_antenna.rpt]
