@@ -27,18 +27,30 @@
    output logic [15:0]         aborts,
  
    input  logic [1:0]          store_owner,
-@@ -506,11 +507,15 @@
+@@ -196,6 +197,7 @@
+   logic occasion_end;
+   logic issue_token;
+   logic release_now;
++  logic header_errors_full;              // count at 0xFFFF, registered
+ 
+   assign slot_free = cmd_toggle == cmd_taken_toggle;
+   assign store_ok = store_owner == OWNER_INGRESS && !store_lent;
+@@ -506,11 +508,19 @@
    always_ff @(posedge clk) begin
      if (core_rst) begin
        header_errors <= '0;
++      header_errors_full <= 1'b0;
 +      header_errors_overflow <= 1'b0;
        aborts <= '0;
      end else begin
 -      if (header_error) begin
-+      if (header_error && !(&header_errors)) begin
++      if (header_error && !header_errors_full) begin
          header_errors <= header_errors + 16'd1;
        end
-+      if (header_error && &header_errors) begin
++      if (header_error && header_errors == 16'hfffe) begin
++        header_errors_full <= 1'b1;
++      end
++      if (header_error && header_errors_full) begin
 +        header_errors_overflow <= 1'b1;
 +      end
        if (issue_token && token_aborted) begin
