@@ -392,7 +392,7 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run eco-trial-signoff eco-trial-test-routed checks breakdown ir-estimate scan-shift \
+SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-test-routed checks breakdown ir-estimate scan-shift \
     equivalence-routed handoff
 
 # The sign-off run goes side by side with the project's checks, which take
@@ -400,7 +400,7 @@ SIGNOFF_STEPS := signoff-run eco-trial-signoff eco-trial-test-routed checks brea
 # metal-only trial is routed, signed off and run after the base's sign-off
 # run, so that one sign-off runs at a time. Each make writes its stage stamps
 # through a file of its own first.
-ECO_SIGNOFF_STEPS := signoff-run eco-trial-signoff eco-trial-test-routed
+ECO_SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-test-routed
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff_steps; \
@@ -576,9 +576,10 @@ $(foreach stage,metal_map metal_global metal_route metal_base_timing metal_timin
 
 # SIGN-OFF OF THE CHANGE
 # The change's layout is signed off against the base's final DEF, with its own
-# configuration and folder, after the base's own sign-off run.
+# configuration and folder, after the base's own sign-off run. It runs whether
+# or not the stage's own timing met the floors, so that its verdict is known.
 ECO_SIGNOFF_GROUPS := frozen,equiv,rtl,timing,layout,decks,function
 .PHONY: eco-trial-signoff
-eco-trial-signoff: eco-trial eco-trial-synth
+eco-trial-signoff: $(ECO_BUILD)/final.gds eco-trial-synth
 	$(SIGNOFF) run signoff/eco_trial.toml --only $(ECO_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) --out build/signoff/eco_trial \
 	    2>&1 | tee build/signoff_eco_trial.log
