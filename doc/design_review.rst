@@ -272,3 +272,80 @@ release 1.0. The recovery figures of each row are in ``runs/release_1_1.rst``.
        counted no wire capacitance, so the power baseline is 28.52 mW with
        wires (23.46 mW without).
      - runs breakdown-r1 and the release run's breakdown
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan to give the base layout spare cells and to make late changes in
+metal alone was read against the requirements and the as-built release 1.1.
+The trial's figures of each row are in the record of run eco-trial-r0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Spare flops and clock gates break the scan steps and their checks. A
+       clocked spare is stitched into a chain, the stitch's clock-gate loop
+       moves a spare ICG's tied test enable onto ``scan_en``, the chain
+       check wants every SDF flop on a chain, and a ``dont_touch`` spare
+       flop stops the clock tree builder.
+     - high
+     - Every spare carries the ``spare_`` prefix. The scan swap, stitch and
+       reorder, the clock-gate loop and the chain checks skip spares and
+       count them as a class of their own. Spare gates and ties are
+       ``dont_touch``, and spare flops and clock gates are kept by their
+       prefix.
+     - the spare cases of ``tests/test_check_scan_chains.py``, the stitched
+       spare and a spare on ``scan_en`` failing; ``make check-chains``;
+       ``make scan-shift``
+   * - B2
+     - The trial's rewiring has little slack to spend and few means of
+       repair. Release 1.1 signed off with +9.6 ps of hold at FF and
+       +37.1 ps of setup at SS (run signoff-r5), routing on the base moves
+       neighbours and clock trunks, and a new flop loads a clock leaf and
+       adds a scan hop.
+     - high
+     - Every net outside the change is held as special wiring while the
+       change is routed, and the routed nets are spliced back. Every island
+       has a delay cell, a timing fix uses spare buffers and delay cells
+       only, and the report lists every endpoint whose slack moved.
+     - the held-net comparison and the timing report of the metal-only ECO
+       stage, each with its bad cases; the trial's sign-off timing
+   * - B3
+     - A metal-only stage inside the base's ECO script would change that
+       stage's inputs and rebuild the frozen start of the trial.
+     - high
+     - The metal-only ECO is a stage of its own, with separate scripts,
+       targets and build folder. CI runs the mapping's bad cases and the
+       trial's mapping and global route, and ``make signoff`` runs the
+       trial's detailed route and sign-off.
+     - the stage's separate files, ``eco-trial-*`` targets and
+       ``build/eco_trial``; the frozen comparison in the trial's sign-off
+       (ports, base layers, placement, pins, pin order, outline)
+   * - B4
+     - One gate of each kind per island cannot hold the example change, a
+       16-bit saturation that needs ten NAND2 gates within reach.
+     - medium
+     - A list of each unit's likely late changes and a stated mapping reach
+       of 40 um. Each unit's spares are sized so that the islands within
+       reach of every cell hold its largest needs, the ingress unit
+       included, and the capacity is measured on the layout.
+     - ``scripts/check_spares.py`` with its bad cases (island removed, type
+       missing, capacity short, a reach longer than the derived one); the
+       trial mapped within reach (37.1 of 40 um, run eco-trial-r0)
+   * - B5
+     - In the west the extra straps leave gaps too narrow for an island, so
+       islands there cannot keep off the strap columns.
+     - medium
+     - No rule keeps islands out of strap columns. Their cells keep off the
+       taps and the rail via stacks, and their pins are shown to be
+       reachable.
+     - the base's detailed route, which reaches every spare input pin
+       through its tie net; the trial's route (no router violation, run
+       eco-trial-r0)

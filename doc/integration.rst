@@ -362,6 +362,430 @@ to:
 * drive ``core_clk`` and ``fe_clk`` from one point in shift mode, and keep
   ``scan_en`` low in functional mode.
 
+Spare cells
+-----------
+
+From release 1.2 the base layout carries spare cells, so that a late logic
+change can be made in the metal layers alone. The figures of this section are
+those of the base with spare cells built in run eco-trial-r0, not of release
+1.1. That base holds 1,944 spare cells (273.6 um2) in 100 islands beside
+98,260 placed instances without macros and spares, and it signed off with
++40.1 ps of functional setup at SS and +9.2 ps of hold at FF. Of the
+islands, 78 lie on a lattice aligned with the M5 strap gaps and 22 were added
+where a macro or a row end pushed a lattice island away. The 44 islands near
+the ingress and configuration units carry an extra NAND2, as the placement
+stage of that run reports. The composition, the reaches and each unit's likely changes are kept in
+``flow/spares.json``, which the placement and the spare check both read.
+
+.. image:: images/spare_islands.png
+   :alt: spare islands with their reach over the placement
+
+The spare islands (black) of the base with spare cells, each with its 20 um
+reach, over the placement.
+
+Composition
+~~~~~~~~~~~
+
+An island holds one gate of each kind that a late change commonly needs, two
+scan flops, a clock gate, and a tie-high and a tie-low cell, 19 cells in all.
+All are cells of the ``_ASAP7_75t_L`` (LVT) library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - cell
+     - per island
+     - use in a change
+   * - ``INVx2``
+     - 1
+     - the complement of a term, or the select's complement beside ``AO22x1``
+   * - ``BUFx4``
+     - 1
+     - drives the load of a new net
+   * - ``NAND2x1``
+     - 1 (2 in 44 islands)
+     - decodes and the all-ones term of a saturating counter
+   * - ``NOR2x1``
+     - 1
+     - the same terms taken from the flops' complements
+   * - ``AND2x2``
+     - 1
+     - an enable gated by a new condition
+   * - ``OR2x2``
+     - 1
+     - the set term of a sticky bit, or a term added to a read leg
+   * - ``AOI21x1``
+     - 1
+     - the next state of a sticky bit, or a NAND2 with B tied low
+   * - ``OAI21x1``
+     - 1
+     - the set condition of a sticky bit, or a NOR2 with B tied high
+   * - ``AOI22x1``
+     - 1
+     - two product terms, or a NAND2 with B1 and B2 tied low
+   * - ``OAI22x1``
+     - 1
+     - two sum terms, or a NOR2 with B1 and B2 tied high
+   * - ``AO22x1``
+     - 1
+     - a two-way select (with the inverter), an AND2 or an OR2
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - an added counter bit, or the compare of a wrap or overflow flag
+   * - ``HB4xp67``
+     - 1
+     - hold delay on a new net, or a buffer
+   * - ``SDFHx1``
+     - 2
+     - an added register bit or sticky flag, two for an added synchronizer
+       stage
+   * - ``ICGx1``
+     - 1
+     - an added unit clock gate
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the island's tie nets, so that no spare input leaves the island
+
+Likely changes and sizing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares were sized from a list of the late changes most likely in each
+unit, with the gates and flops that each needs, as ``flow/spares.json`` gives
+them. The gate counts below are those of the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - unit
+     - likely changes (gates, flops)
+     - largest needs by kind
+   * - ``u_ingress``
+     - * ``HEADER_ERRORS`` stops at 0xFFFF with a sticky overflow bit (19, 1)
+       * the parser's beat count saturates (11, 0)
+       * the descrambler's symbol count enable gated by a new condition (3, 0)
+       * a parser status bit added (2, 1)
+       * a load and hold fix on a new net (2, 0)
+     - NAND2 10, NOR2 5, AND2 2, flops 1
+   * - ``u_config``
+     - * a register bit added at a free address, with its decode and read leg
+         (11, 1)
+       * a report or slip counter saturates with a sticky bit (19, 1)
+       * a write-one-to-clear status bit (4, 1)
+       * the queue enable gated (2, 0)
+       * a load and hold fix (2, 0)
+     - NAND2 10, NOR2 5, AND2 2, INV 2, flops 1
+   * - ``u_store``
+     - * one bank's port select widened by a control bit (5, 0)
+       * the owner state's exit gated by an enable (7, 0)
+       * a busy or done flag added (4, 1)
+       * a load and hold fix (2, 0)
+     - NAND2 3, NOR2 2, AO22 2, flops 1
+   * - ``u_ifft``
+     - * the pass point count stops at a limit (13, 0)
+       * a lane enable gated (3, 0)
+       * a lane output held on overflow, with a sticky flag (9, 1)
+       * a load and hold fix (2, 0)
+     - NAND2 7, NOR2 4, AND2 2, XOR 2, flops 1
+   * - ``u_profile``
+     - * the path count saturates (5, 0)
+       * the first-path search qualified by an enable (4, 0)
+       * an accumulation overflow sticky flag (4, 1)
+       * a mode register bit added (1, 1)
+       * a load and hold fix (2, 0)
+     - NAND2 2, XOR 2, flops 1
+   * - ``u_phase``
+     - * the per-stream tracker update gated by an enable (5, 0)
+       * the CORDIC iteration count stops early (6, 0)
+       * a phase wrap sticky flag (5, 1)
+       * a load and hold fix (2, 0)
+     - NAND2 3, NOR2 2, AND2 2, XOR 2, flops 1
+   * - ``u_fifo``
+     - * an overflow sticky flag on a write while full (10, 1)
+       * the read enable gated (2, 0)
+       * one more synchronizer stage on a Gray bit (0, 2)
+       * a load and hold fix (2, 0)
+     - NAND2 4, NOR2 2, XOR 2, flops 2
+   * - ``u_clocks``
+     - * a unit clock gate added (2, 0, and the clock gate)
+       * the reset sequence count one bit longer (3, 1)
+       * a unit gate enable held during the reset sequence (3, 0)
+       * a load and hold fix (2, 0)
+     - one of each kind it uses, flops 1, clock gate 1
+
+A need is counted by kind, where a kind is what the mapping can put a
+function on. The NAND2 kind is ``NAND2x1``, ``AOI21x1`` and ``AOI22x1``, the
+NOR2 kind is ``NOR2x1``, ``OAI21x1`` and ``OAI22x1``, and the XOR kind is
+``XOR2x1`` and ``XNOR2x1``, so an island holds three of each of the first two
+and two of the third. For each unit and kind, the free spares of the
+complete islands within the mapping reach of each of the unit's cells must
+hold the most that any one of the unit's listed changes needs. A 16-bit
+saturation needs ten NAND2 gates, where three islands give nine, so each
+island within 42 um (the mapping reach and 2 um) of an ingress or
+configuration cell takes the extra NAND2. ``make check-spares`` measures this
+on the placed and on the routed DEF, and it passed on the base of run
+eco-trial-r0.
+
+Reaches
+~~~~~~~
+
+Two reaches are kept, both as Manhattan distances:
+
+* The island reach, 20 um, from a logic cell's origin to the centre of a
+  complete island. The islands are laid on diamonds of 17.92 um radius, which
+  cover the plane, and each row site must lie within 19.5 um of an island
+  centre. The margin below 20 um covers the 1 um sampling step and the
+  legalizer's moves.
+* The mapping reach, 40 um, from a spare's centre to each point of the gate
+  that it takes, where a base net counts at its nearest cell.
+
+The mapping reach is bounded by the weakest spare drivers at SS. The spare
+check takes ``NAND2x1``, ``NOR2x1``, ``XOR2x1`` and ``AOI22x1`` from the
+kit's slow LVT Liberty, each driving four loads of the mean input pin over a
+wire with the mean resistance and capacitance of M2 and M3 (the platform's
+``setRC.tcl``). The input slew is what the same gate gives on those loads
+without wire, as when a spare drives a spare of a neighbouring island. A
+length passes while the far-end slew stays within 160 ps, half the 320 ps
+limit at SS, and the wire adds no more than 50 ps over the same loads without
+wire. The check fails when the stated reach exceeds the longest length that
+passes, which is 41 um in the check's test on the kit's slow Liberty.
+
+Placement
+~~~~~~~~~
+
+The islands are placed after the scan chains are stitched and their pins
+placed, so that neither step sees them, and they are fixed before the port
+buffers and legalization. An island's cells keep off the taps and end caps,
+off the macros and their 1.0 um halo, off hard blockages and off each other.
+Each island goes into a gap between two M5 straps wide enough for the widest
+spare with a site on each side, since the via stack that a strap drops to
+the rails at each row takes the pin access of a cell below it. The lattice's
+columns fall on the middles of these gaps, which repeat every half strap
+pitch (2.56 um). In the west the extra straps leave gaps too narrow, and the
+islands there sit under the straps. No rule keeps an island out of a strap
+column, and the base's detailed route reaches every spare input there through
+its tie net.
+
+Names and handling
+~~~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_iNNN_TYPE_K`` (such as ``spare_i017_nand2_0``),
+and its tie cells ``spare_iNNN_tiehi`` and ``spare_iNNN_tielo``, which drive
+the island's tie nets ``spare_iNNN_hi`` and ``spare_iNNN_lo``. The signal
+and clock inputs of a spare are tied to ``spare_iNNN_lo``, and the high net is
+there for the mapping's combinations. The gates, the tie cells and the tie
+nets are ``dont_touch``. The flops and the clock gate are not, because a
+``dont_touch`` flop stops the clock tree builder, and they are kept by their
+prefix instead. The prefix is how the later steps tell spares apart:
+
+* The scan swap, the scan stitch and the stitch's clock-gate loop skip them,
+  so that no spare flop joins a chain and a spare clock gate's tied test
+  enable is not moved onto ``scan_en``. The reorder after the clock tree
+  works on the stitch's listing and never sees them.
+* The Vt recovery skips them.
+* The flow's report counts them apart from the placed instances and the SLVT
+  share, with their area in the cell area. The breakdown, the cell check, the
+  clock-gating check, the floorplan check and the idle-power check count them
+  as a class of their own.
+* The chain check (``scripts/check_scan_chains.py``) wants the spare flops
+  and clock gates off the chains, with their inputs on their island's low
+  net. A
+  spare listed as used (``--used-spares``) may take a clock on ``CLK`` and
+  data on ``D`` or ``ENA``, but its ``SE`` and ``SI`` must still be tied low.
+  Spares are left out of its chain lengths and of the scan enable rule.
+
+A spare is free while all its pins are on its island's tie nets or on none.
+
+Spare flops in a change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that adds a flop names the register whose clock it shares. The
+mapping joins the spare flop's ``CLK`` to the clock net of the matching base
+flop nearest the spare, which is a leaf of the tree. It then looks at the
+hops between two base scan flops that are both on that leaf, and puts the spare
+into the hop whose detour through the spare is shortest. The spare takes the
+hop's scan data net on ``SI`` and the next flop's ``SE`` net, and the next
+flop's ``SI`` moves onto the spare's ``QN``. That chain grows by one flop,
+1,073 against 1,072 in the others.
+
+The stitch rules still hold for such a hop. Both neighbours are clocked from
+the same leaf, so the hop keeps its clock and edge and needs no lockup latch.
+The hop lies inside a chain, so the chain ends, the scan ports and pins, the
+``fe_clk`` segment and the latches' neighbours stay as they were. ``QN``
+drives ``SI`` as in the other hops, with no inverter between, and the spare
+is a plain scan flop, which may follow a synchronizer's first stage. The
+chains may differ by one flop, so balance holds for one added flop on a
+chain. The mapping does not count chain lengths, so a second flop on the same
+chain must be caught by a chain check of the trial. Note that the chain check
+as it stands holds every spare off the chains, used or not, and counts only
+base flops, so it judges the base layout and not a trial with a stitched
+spare flop.
+
+Metal-only ECO
+--------------
+
+A metal-only change rewires free spare cells of a signed-off base layout. No
+cell is added, removed, moved or resized, so only the metal and via layers
+change. A change is written twice: as a patch to the RTL, which gives the
+reference, and as a gate-level change file that the mapping reads. The stage has scripts, targets and a build folder of its own,
+reads the base build and writes nothing into it. It never runs or edits the
+base's hold ECO (``flow/eco.tcl``), and the base's ``final.def`` and
+``7_eco.odb`` are only read. The tools of each step are given in
+``tools/README.rst``.
+
+Running a change
+~~~~~~~~~~~~~~~~
+
+A change lives in ``eco/<change>/``, with ``rtl.patch``
+and ``change.eco``. ``ECO_CHANGE`` names that folder (default ``eco/trial``)
+and ``ECO_BUILD`` the change's build folder (default ``build/eco_trial``).
+The base is the build named by ``BUILD`` (default ``build/flow``), whose
+``7_eco.odb`` and ``final.def`` the stage reads. Note that make brings the
+base up to date first, so an edit to a script that the base also reads (such
+as ``flow/settings.tcl``) rebuilds the base before the change. The targets run
+in this order, and ``make eco-trial`` runs the layout steps up to the timing
+and the GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - target
+     - step
+     - writes, in ``ECO_BUILD``
+   * - ``eco-trial-rtl``
+     - copies ``rtl/`` and applies ``rtl.patch`` with no fuzz
+     - ``rtl/``, ``design.json``
+   * - ``eco-trial-synth``
+     - synthesis of the patched RTL, and its registers compared with the base
+       netlist's (``ECO_ADDED_REGISTERS`` added, default 1, none removed)
+     - ``synth/``, ``synth/register_diff.txt``
+   * - ``eco-trial-test``
+     - the trial's header error bench on the patched RTL
+     - ``test_rtl/``
+   * - ``eco-trial-map``
+     - maps ``change.eco`` onto the base's free spares
+     - ``1_map.odb``, ``changed_nets.txt``, ``reports/metal_eco_map.txt``
+   * - ``eco-trial-global``
+     - strips the changed nets' wires into a patched DEF, and routes them
+       globally in a scratch design that holds every other net
+     - ``2_patched.def``, ``3_scratch_global.odb``
+   * - ``eco-trial-route``
+     - detailed route and antenna repair in the scratch design, the splice
+       into the patched DEF, and the comparison of the held nets with the
+       base
+     - ``final.def``, ``final.odb``, ``reports/metal_eco_compare.txt``
+   * - ``eco-trial-timing``
+     - timing of the base (once for all changes on it) and of the change,
+       and the ECO report
+     - ``timing/``, ``reports/eco_trial.txt``
+   * - ``eco-trial-gds``
+     - GDS merge of the change
+     - ``final.gds``
+   * - ``eco-trial-test-routed``
+     - the trial's header error bench on the netlist of ``final.odb``
+     - ``test_routed/``
+
+The change file holds one statement a line. ``gate NAME FUNCTION {PIN REF
+...}`` adds a gate, which the mapping puts on a spare, and ``move INST/PIN
+REF`` moves a base pin onto a net of the change. A reference is a base net
+(``pin:INST/PIN``, read before any change), a net of the change
+(``new:NAME``), the clock leaf of the nearest matching flop
+(``leaf:REGEXP``) or a chain hop (``scan``). Names are those of the base's
+final database, after repair. Each function takes a spare of the same type
+first, and else one of these combinations, with the extra inputs on the
+island's tie nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - function
+     - spares, in order of preference
+   * - NAND2
+     - ``NAND2x1``, ``AOI21x1`` with B low, ``AOI22x1`` with B1 and B2 low
+   * - NOR2
+     - ``NOR2x1``, ``OAI21x1`` with B high, ``OAI22x1`` with B1 and B2 high
+   * - AND2
+     - ``AND2x2``, ``AO22x1`` with B1 and B2 low
+   * - OR2
+     - ``OR2x2``, ``AO22x1`` with A2 and B2 high
+   * - buffer
+     - ``BUFx4``, ``HB4xp67``
+   * - any other
+     - the same type only (XOR2, XNOR2, INV, HB4, AOI21, OAI21, AOI22, OAI22,
+       AO22, the scan flop and the clock gate)
+
+Each gate goes to the free spare nearest the place its neighbours pull it to,
+among the spares within the 40 um mapping reach of all its points. The
+mapping lifts ``dont_touch`` for each edit and sets it again, and a used gate
+stays ``dont_touch``.
+
+What the stage checks
+~~~~~~~~~~~~~~~~~~~~~
+
+* The change's synthesis has exactly the registers of the base netlist plus
+  the expected number, and none removed.
+* The mapping refuses a gate with no free spare of its function within reach
+  of all its points, and a function that no spare serves, and then writes no
+  database. ``make eco-map-bad`` runs a case of each (a NAND2 whose output
+  must reach a pin about 150 um away, and a NAND3) and fails unless both are
+  refused with their reason.
+* A global route that overflows, router violations, and antenna violations
+  left after three rounds of metal jumpers and rerouting stop the stage.
+  Antennas are mended with jumpers only, since no cell may be added.
+* The splice must repeat the patched DEF's connections for each changed
+  net, and the final DEF must read back byte for byte.
+* Outside its nets section the final DEF equals the base's, and each net
+  outside the change is byte for byte as in the base, with no base net lost
+  (``scripts/check_held_nets.py``).
+* The base and the change are extracted as sign-off extracts them and timed
+  in functional and shift mode at SS, TT and FF, each layout, mode and corner
+  in a session of its own.
+
+The ECO report (``reports/eco_trial.txt``) gives the routing figures (nets
+rerouted, router and antenna violations, unrouted nets, held nets and those
+differing, the longest new net, the route times), the spares used by type and
+island with the mapping report, the worst setup and hold of each clock group
+from base to change, the floors, and every endpoint whose slack moved by more
+than 0.1 ps. The floors are those of sign-off, +30 ps of setup at SS and
++7.5 ps of hold at each corner, in both modes. The step fails on a violation,
+on changed held wiring or on a missed floor, and the report stays in place.
+
+``make ci`` runs ``check-spares``, the mapping's bad cases and the trial's
+mapping and global route on the base it builds.
+
+Sign-off of a trial
+~~~~~~~~~~~~~~~~~~~
+
+A trial is signed off by a sign-off run on ``signoff/eco_trial.toml``, with
+an output folder of its own (``--out``), so that it never overwrites the
+base's sign-off in ``build/signoff/full``. The configuration takes the
+design, the synthesized netlist, the DEF and the GDS from
+``build/eco_trial``, so a change in another build folder needs a copy of it
+with those paths. The equivalence check there proves the mapped layout
+against the synthesis of the patched RTL. The layout is frozen against the
+base's ``build/flow/final.def``: the ports, the base layers, the placement,
+the pins, their order and the outline must stay as they are. No layer is held
+under the others, since the change may reroute on every metal and via layer.
+
+What the trial showed
+~~~~~~~~~~~~~~~~~~~~~
+
+The trial change stops ``HEADER_ERRORS`` at 0xFFFF and reads a sticky
+overflow bit as its bit 16. In run eco-trial-r0 its 22 gates and one flop were
+mapped onto spares of 8 islands, 4 base pins were moved and 57 nets changed,
+with the farthest point 37.1 um from its spare. The new flop joined the clock
+leaf of ``header_errors[5]`` and the chain hop between ``cmd[65]`` and
+``cmd_toggle``, so that chain holds 1,073 flops. The 57 nets were rerouted
+with no router or antenna violation, and all 93,113 held nets stayed byte for
+byte as in the base. All hold floors were met (+9.8 ps functional and
++9.3 ps shift at FF), but functional setup at SS was -20.4 ps against the
+30 ps floor, at the counter's ``D`` pins behind the five-level all-ones tree
+of weak spare gates. The trial as first mapped was therefore not fit for
+sign-off. The figures of the signed-off trial are in run eco-trial-r1.
+
 Estimates
 ---------
 
