@@ -21,6 +21,9 @@
 #   _144643_/A1                the complement of the core reset
 #   _142201_/C1                not(read select of HEADER_ERRORS), the term of
 #                              bit 0 in the read mux
+#   _129848_/A1                the head of the report queue is a measurement
+#                              (the response's last beat is its third)
+#   _104744_/Y                 the formatter's beat count is zero (the header)
 #   _145166_/A1                one factor of the complement of read value bit
 #                              16 into the report word's bit 16
 #
@@ -78,7 +81,11 @@ gate top_c0 nor2 {A new:eco_top_b0 B new:eco_top_b1 Y new:eco_top_c0}
 gate top_c1 nor2 {A new:eco_top_b2 B new:eco_top_b3 Y new:eco_top_c1}
 gate top_n nand2 {A new:eco_top_c0 B new:eco_top_c1 Y new:eco_top_n}
 
-# read-back: bit 16 of HEADER_ERRORS is the overflow bit
+# read-back: bit 16 of HEADER_ERRORS is the overflow bit, in the response's
+# data beat only. A1 of _145166_ is one factor of the product "no source puts
+# a one on bit 16 of this beat", and each factor carries its own beat
+# qualification, so the new term is cut to the data beat of a register read.
 gate read_term or2 {A pin:_142201_/C1 B new:eco_overflow_qn Y new:eco_read_term}
-gate read_bit16 and2 {A pin:_145166_/A1 B new:eco_read_term Y new:eco_read_bit16}
+gate read_beat_n or2 {A pin:_129848_/A1 B pin:_104744_/Y Y new:eco_read_beat_n}
+gate read_bit16 ao22 {A1 pin:_145166_/A1 A2 new:eco_read_term B1 pin:_145166_/A1 B2 new:eco_read_beat_n Y new:eco_read_bit16}
 move _145166_/A1 new:eco_read_bit16
