@@ -186,12 +186,21 @@ def summary_check(build, classes):
     words = listed.group(1).split()
     stage = {words[i]: int(words[i + 1]) for i in range(0, len(words) - 1, 2)}
     counted = Counter(classes.values())
-    # A stage summary without a spare class counts the spares as logic.
-    if "spare" not in stage:
-        counted["logic"] += counted.pop("spare", 0)
+    # The stage counts its spares on a line of their own, apart from the placed
+    # instances; a summary without that line counts them as logic.
+    spares = re.search(r"^spares (\d+)$", text, re.M)
     problems = []
-    if int(placed.group(1)) != len(classes):
-        problems.append(f"placed {len(classes)} against the stage's {placed.group(1)}")
+    if "spare" in stage:
+        placed_here = len(classes)
+    elif spares:
+        if counted.get("spare", 0) != int(spares.group(1)):
+            problems.append(f"spare {counted.get('spare', 0)} against the stage's {spares.group(1)}")
+        placed_here = len(classes) - counted.pop("spare", 0)
+    else:
+        counted["logic"] += counted.pop("spare", 0)
+        placed_here = len(classes)
+    if int(placed.group(1)) != placed_here:
+        problems.append(f"placed {placed_here} against the stage's {placed.group(1)}")
     for kind, number in stage.items():
         if counted.get(kind, 0) != number:
             problems.append(f"{kind} {counted.get(kind, 0)} against the stage's {number}")

@@ -50,8 +50,14 @@ def check_ends(path):
 
 def count_scan_flops(path):
     # A flop with asynchronous set or reset shifts through a multiplexer.
+    # Spare flops stay off the chains and are not counted.
+    count = 0
     with open(path) as handle:
-        return sum(1 for line in handle if re.match(r"^\s*(SDF|DFFASRHQN)\w*_ASAP7_75t_\w+\s", line))
+        for line in handle:
+            match = re.match(r"^\s*(SDF|DFFASRHQN)\w*_ASAP7_75t_\w+\s+\\?(\S+)", line)
+            if match and not match.group(2).startswith("spare_"):
+                count += 1
+    return count
 
 
 def write_cell_models(kit_dir, out_dir):

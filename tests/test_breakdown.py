@@ -87,6 +87,24 @@ class Breakdown(unittest.TestCase):
                 self.assertEqual(figures["spare_cells"], {"count": 1, "dynamic_mw": 0.0, "leakage_mw": 0.002})
                 self.assertIn("Spare cells: 1, with 0.000 mW internal and switching", result.stdout)
 
+    def test_spares_on_a_line_of_their_own(self):
+        # The layout's report counts its spares apart from the placed
+        # instances; a spare count that differs fails.
+        for listed, code in (("1", 0), ("2", 1)):
+            with tempfile.TemporaryDirectory() as folder:
+                case = copy_case(folder)
+                self.add_spare(case)
+                summary = os.path.join(case, "build", "reports", "7_eco_summary.txt")
+                with open(summary) as handle:
+                    text = handle.read()
+                with open(summary, "w") as handle:
+                    handle.write(text.rstrip("\n").replace("without_macros 13", "without_macros 12")
+                                 + f"\nspares {listed}\n")
+                result = run(case, folder)
+                self.assertEqual(result.returncode, code, result.stdout)
+                if code:
+                    self.assertIn("spare 1 against the stage's 2", result.stdout)
+
     def test_spare_counted_off_the_stage_summary_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             case = copy_case(folder)
