@@ -278,7 +278,8 @@ Review of the release 1.2 plan
 
 The plan to give the base layout spare cells and to make late changes in
 metal alone was read against the requirements and the as-built release 1.1.
-The trial's figures of each row are in the record of run eco-trial-r0.
+The trial's figures of each row are in the records of runs eco-trial-r0 and
+eco-trial-r1.
 
 .. list-table::
    :header-rows: 1
@@ -338,14 +339,15 @@ The trial's figures of each row are in the record of run eco-trial-r0.
        included, and the capacity is measured on the layout.
      - ``scripts/check_spares.py`` with its bad cases (island removed, type
        missing, capacity short, a reach longer than the derived one); the
-       trial mapped within reach (37.1 of 40 um, run eco-trial-r0)
+       trial mapped within reach (37.9 of 40 um, run eco-trial-r1)
    * - B5
      - In the west the extra straps leave gaps too narrow for an island, so
        islands there cannot keep off the strap columns.
      - medium
-     - No rule keeps islands out of strap columns. Their cells keep off the
-       taps and the rail via stacks, and their pins are shown to be
-       reachable.
+     - No rule keeps islands out of strap columns. Islands go into the gaps
+       between the M5 straps, clear of the straps' via stacks to the rails,
+       where a gap holds the widest spare, and keep off the taps. In the west
+       they sit under the straps, and their pins are shown to be reachable.
      - the base's detailed route, which reaches every spare input pin
-       through its tie net; the trial's route (no router violation, run
-       eco-trial-r0)
+       through its tie net; the trial's route (no router violation, runs
+       eco-trial-r0 and eco-trial-r1)

@@ -368,7 +368,7 @@ Spare cells
 From release 1.2 the base layout carries spare cells, so that a late logic
 change can be made in the metal layers alone. The figures of this section are
 those of the base with spare cells built in run eco-trial-r0, not of release
-1.1. That base holds 1,944 spare cells (273.6 um2) in 100 islands beside
+1.1. Run signoff-r6 rebuilt the same layout from a clean checkout. That base holds 1,944 spare cells (273.6 um2) in 100 islands beside
 98,260 placed instances without macros and spares, and it signed off with
 +40.1 ps of functional setup at SS and +9.2 ps of hold at FF. Of the
 islands, 78 lie on a lattice aligned with the M5 strap gaps and 22 were added
@@ -601,26 +601,31 @@ Spare flops in a change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A change that adds a flop names the register whose clock it shares. The
-mapping joins the spare flop's ``CLK`` to the clock net of the matching base
-flop nearest the spare, which is a leaf of the tree. It then looks at the
-hops between two base scan flops that are both on that leaf, and puts the spare
-into the hop whose detour through the spare is shortest. The spare takes the
+mapping looks at the base flops of that register, nearest to the spare
+first, and joins the spare flop's ``CLK`` to the clock net of the first one
+whose leaf still has a free hop. A free hop lies between two base scan flops
+that are both on that leaf, in a chain that no other flop of the same change
+has entered. The chains come from the base's listing after the clock tree's
+reorder (``reports/5_cts_scan_chains.txt``). Among the free hops of the leaf
+the spare takes the one whose detour through it is shortest. It takes the
 hop's scan data net on ``SI`` and the next flop's ``SE`` net, and the next
-flop's ``SI`` moves onto the spare's ``QN``. That chain grows by one flop,
-1,073 against 1,072 in the others.
+flop's ``SI`` moves onto the spare's ``QN``.
 
-The stitch rules still hold for such a hop. Both neighbours are clocked from
-the same leaf, so the hop keeps its clock and edge and needs no lockup latch.
-The hop lies inside a chain, so the chain ends, the scan ports and pins, the
-``fe_clk`` segment and the latches' neighbours stay as they were. ``QN``
-drives ``SI`` as in the other hops, with no inverter between, and the spare
-is a plain scan flop, which may follow a synchronizer's first stage. The
-chains may differ by one flop, so balance holds for one added flop on a
-chain. The mapping does not count chain lengths, so a second flop on the same
-chain must be caught by a chain check of the trial. Note that the chain check
-as it stands holds every spare off the chains, used or not, and counts only
-base flops, so it judges the base layout and not a trial with a stitched
-spare flop.
+Each added flop therefore lengthens a different chain by one, and the chains
+stay within one flop of each other (1,072 and 1,073). A change with more
+flops than there are chains is refused (``make eco-map-bad`` holds a case of
+17 flops). The stitch rules still hold for such a hop. Both neighbours are
+clocked from the same leaf, so the hop keeps its clock and edge and needs no
+lockup latch. The hop lies inside a chain, so the chain ends, the scan ports
+and pins, the ``fe_clk`` segment and the latches' neighbours stay as they
+were. ``QN`` drives ``SI`` as in the other hops, with no inverter between,
+and the spare is a plain scan flop, which may follow a synchronizer's first
+stage.
+
+Note that the chain check (``scripts/check_scan_chains.py``) holds every
+spare off the chains, used or not, and counts only base flops. It judges the
+base layout. A trial with stitched spare flops is judged by sign-off and by
+its own ECO report, not by that check.
 
 Metal-only ECO
 --------------
@@ -713,12 +718,17 @@ island's tie nets:
      - ``OR2x2``, ``AO22x1`` with A2 and B2 high
    * - buffer
      - ``BUFx4``, ``HB4xp67``
+   * - inverter
+     - ``INVx2``, ``XNOR2x1`` with B low, ``XOR2x1`` with B high
    * - any other
-     - the same type only (XOR2, XNOR2, INV, HB4, AOI21, OAI21, AOI22, OAI22,
+     - the same type only (XOR2, XNOR2, HB4, AOI21, OAI21, AOI22, OAI22,
        AO22, the scan flop and the clock gate)
 
 Each gate goes to the free spare nearest the place its neighbours pull it to,
-among the spares within the 40 um mapping reach of all its points. The
+among the spares within the 40 um mapping reach of all its points. A gate
+line may end in ``island iNNN``, which binds the gate to that island where
+timing wants a group of gates side by side. The reach still applies, and the
+gates are mapped in the order of the file, so bound gates come first. The
 mapping lifts ``dont_touch`` for each edit and sets it again, and a used gate
 stays ``dont_touch``.
 
@@ -729,9 +739,14 @@ What the stage checks
   the expected number, and none removed.
 * The mapping refuses a gate with no free spare of its function within reach
   of all its points, and a function that no spare serves, and then writes no
-  database. ``make eco-map-bad`` runs a case of each (a NAND2 whose output
-  must reach a pin about 150 um away, and a NAND3) and fails unless both are
-  refused with their reason.
+  database. ``make eco-map-bad`` runs four bad cases (a NAND2 whose output
+  must reach a pin about 150 um away, a NAND3, a NAND2 bound to an island
+  60 um away, and 17 flops for 16 chains) and fails unless each is refused
+  with its reason.
+* The changed nets are routed on M2 to M5. Above M5 the held nets' V6 cuts
+  stand as close as 0.13 um apart near x = 75 um, and two trials routed on
+  M2 to M7 left the same V6 cut spacing violation there against a held via,
+  which the router cannot move.
 * A global route that overflows, router violations, and antenna violations
   left after three rounds of metal jumpers and rerouting stop the stage.
   Antennas are mended with jumpers only, since no cell may be added.
@@ -774,17 +789,26 @@ What the trial showed
 ~~~~~~~~~~~~~~~~~~~~~
 
 The trial change stops ``HEADER_ERRORS`` at 0xFFFF and reads a sticky
-overflow bit as its bit 16. In run eco-trial-r0 its 22 gates and one flop were
-mapped onto spares of 8 islands, 4 base pins were moved and 57 nets changed,
-with the farthest point 37.1 um from its spare. The new flop joined the clock
-leaf of ``header_errors[5]`` and the chain hop between ``cmd[65]`` and
-``cmd_toggle``, so that chain holds 1,073 flops. The 57 nets were rerouted
-with no router or antenna violation, and all 93,113 held nets stayed byte for
-byte as in the base. All hold floors were met (+9.8 ps functional and
-+9.3 ps shift at FF), but functional setup at SS was -20.4 ps against the
-30 ps floor, at the counter's ``D`` pins behind the five-level all-ones tree
-of weak spare gates. The trial as first mapped was therefore not fit for
-sign-off. The figures of the signed-off trial are in run eco-trial-r1.
+overflow bit as its bit 16. The base's enable and hold terms into the
+counter have only 47 ps of setup slack at SS, and the nearest islands lie 12
+to 25 um from the counter, so a gate in series with them costs more than
+the 17 ps above the floor. The committed change therefore stops the counter
+through its increment: a registered full flag, set on a header error at
+0xFFFE, masks q0 at the root of the carry chain and in bit 1's increment and
+turns bit 0's increment into q0.
+
+In run eco-trial-r1 its 29 gates and 2 flops went onto spares of 8 islands,
+13 of them bound to island i012 beside the counter, with the farthest point
+37.9 um from its spare. The two flops joined two different chains. 73 nets
+were rerouted with no router or antenna violation, and all 93,105 held nets
+stayed byte for byte as in the base. The behaviour run on the routed trial
+passes (65,537 header errors read 0x0001FFFF). Every hold floor is met, but
+functional setup at SS is -25.9 ps at ``header_errors[15]``, behind the
+carry chain, whose root now reaches island i012 and back. The trial's
+sign-off passed its design, placement, bench, coverage, frozen and lvs
+groups before it was stopped, and the other groups have no verdict yet.
+Four structures were tried (run eco-trial-r1 lists them), the best at
+-3.8 ps, so this target stays open.
 
 Estimates
 ---------

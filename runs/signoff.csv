@@ -5,17 +5,17 @@ prs_engine,bench_idle_end_ns,112077
 prs_engine,bench_idle_start_ns,108007
 prs_engine,bench_report_interval_cycles,28934
 prs_engine,bench_transform_cycles,26728
-prs_engine,cell_area_um2,14085
+prs_engine,cell_area_um2,14307.9
 prs_engine,core_area_um2,49478
 prs_engine,die_area_um2,51459.7
 prs_engine,die_aspect,1.5
 prs_engine,excepted_endpoints,60
 prs_engine,exceptions,10
-prs_engine,hold_slack_ns,0.009638
+prs_engine,hold_slack_ns,0.009244
 prs_engine,max_delays_ns,10.74
 prs_engine,period_ns,0.74
-prs_engine,power_mw,95.3451
-prs_engine,setup_slack_ns,0.037069
+prs_engine,power_mw,95.2583
+prs_engine,setup_slack_ns,0.040117
 prs_engine,synth_cells,79942
 prs_engine,timed_endpoints,74239
-prs_engine,wire_length_um,958004
+prs_engine,wire_length_um,958930
