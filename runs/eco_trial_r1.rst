@@ -12,6 +12,12 @@ What was run, on this machine, on the base with spare cells built by
   so that the record run of release 1.2 had the cores. Six groups had passed
   by then; the rest did not finish.
 
+The record run signoff-r6 ran the same stage from its clean clone of
+``9b5a229`` (``make signoff`` step eco-trial-timing) and gave the same
+report: 73 nets rerouted, the longest ``net606`` at 155.5 um, and
+functional setup at SS -25.9 ps, so that step failed on the floor. Its trial
+sign-off was still running when this record was written.
+
 The change
 ----------
 
