@@ -23,17 +23,21 @@ set reach_dbu [expr {round($spare_map_reach * $dbu)}]
 # Each function of a change takes a spare of its own type first, and else one
 # of the stated combinations, whose extra inputs go to the island's tie nets:
 # an AOI21 or AOI22 with its B inputs low is a NAND2, an OAI21 or OAI22 with
-# its B inputs high a NOR2, an AO22 with its B inputs low an AND2, one with an
-# input of each pair high an OR2, and an XNOR2 with B low or an XOR2 with B
-# high an inverter. Pins of the change on the left, of the cell on the right.
+# its B inputs high a NOR2, and so is an AOI21 or AOI22 with one input of each
+# AND high, an AO22 with its B inputs low an AND2, one with an input of each
+# pair high an OR2, and an XNOR2 with B low, an XOR2 with B high or an AOI21
+# or AOI22 with one AND input high and the other term low an inverter. Pins of
+# the change on the left, of the cell on the right.
 set functions {
     nand2 {{nand2 {A A B B Y Y} {}} {aoi21 {A A1 B A2 Y Y} {B lo}} {aoi22 {A A1 B A2 Y Y} {B1 lo B2 lo}}}
-    nor2 {{nor2 {A A B B Y Y} {}} {oai21 {A A1 B A2 Y Y} {B hi}} {oai22 {A A1 B A2 Y Y} {B1 hi B2 hi}}}
+    nor2 {{nor2 {A A B B Y Y} {}} {oai21 {A A1 B A2 Y Y} {B hi}} {oai22 {A A1 B A2 Y Y} {B1 hi B2 hi}}
+          {aoi21 {A A1 B B Y Y} {A2 hi}} {aoi22 {A A1 B B1 Y Y} {A2 hi B2 hi}}}
     and2 {{and2 {A A B B Y Y} {}} {ao22 {A A1 B A2 Y Y} {B1 lo B2 lo}}}
     or2 {{or2 {A A B B Y Y} {}} {ao22 {A A1 B B1 Y Y} {A2 hi B2 hi}}}
     xor2 {{xor2 {A A B B Y Y} {}}}
     xnor2 {{xnor2 {A A B B Y Y} {}}}
-    inv {{inv {A A Y Y} {}} {xnor2 {A A Y Y} {B lo}} {xor2 {A A Y Y} {B hi}}}
+    inv {{inv {A A Y Y} {}} {xnor2 {A A Y Y} {B lo}} {xor2 {A A Y Y} {B hi}}
+         {aoi21 {A A1 Y Y} {A2 hi B lo}} {aoi22 {A A1 Y Y} {A2 hi B1 lo B2 lo}}}
     buf {{buf {A A Y Y} {}} {hb4 {A A Y Y} {}}}
     hb4 {{hb4 {A A Y Y} {}}}
     aoi21 {{aoi21 {A1 A1 A2 A2 B B Y Y} {}}}

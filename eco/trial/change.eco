@@ -55,8 +55,12 @@ gate full_keep_n or2 {A new:eco_full_qn B new:eco_reset Y new:eco_full_keep_n} i
 gate full_d nand2 {A new:eco_full_set_n B new:eco_full_keep_n Y new:eco_full_d} island i012
 gate overflow_d ao22 {A1 pin:_144643_/A2 A2 new:eco_full_kept B1 new:eco_overflow_kept B2 new:eco_overflow_kept Y new:eco_overflow_d} island i012
 
-# the counter holds while full
-gate carry_q0 and2 {A pin:_090668_/A B new:eco_full_qn Y new:eco_carry_q0} island i012
+# the counter holds while full. The masked q0 is a NOR2 of the flop's own
+# complement and the full flag, one stage from the flop, so that the root of
+# the carry chain does not wait for q0's inverter as well; q0's inverter, an
+# INVx1 whose other loads are on bit 0 and the 0xFFFE tree, stays off the chain.
+gate carry_q0 nor2 {A {pin:u_ingress.u_parser.header_errors\[0\]$_DFFE_PP_/QN} B new:eco_full Y new:eco_carry_q0} island i012
+gate full_true inv {A new:eco_full_qn Y new:eco_full} island i012
 gate bit0_next xor2 {A pin:_144643_/B2 B new:eco_full_qn Y new:eco_bit0_next} island i012
 gate carry_q0_n inv {A new:eco_carry_q0 Y new:eco_carry_q0_n} island i012
 move _090668_/A new:eco_carry_q0
