@@ -392,7 +392,7 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-test-routed checks breakdown ir-estimate scan-shift \
+SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed checks breakdown ir-estimate scan-shift \
     equivalence-routed handoff
 
 # The sign-off run goes side by side with the project's checks, which take
@@ -400,7 +400,7 @@ SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-test-r
 # metal-only trial is routed, signed off and run after the base's sign-off
 # run, so that one sign-off runs at a time. Each make writes its stage stamps
 # through a file of its own first.
-ECO_SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-test-routed
+ECO_SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff_steps; \
@@ -583,3 +583,11 @@ ECO_SIGNOFF_GROUPS := frozen,equiv,rtl,timing,layout,decks,function
 eco-trial-signoff: $(ECO_BUILD)/final.gds eco-trial-synth
 	$(SIGNOFF) run signoff/eco_trial.toml --only $(ECO_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) --out build/signoff/eco_trial \
 	    2>&1 | tee build/signoff_eco_trial.log
+
+# The changed nets that lie in the windows where the trial's sign-off ran its
+# DRC deck, read from that run's window files.
+.PHONY: eco-trial-drc-windows
+eco-trial-drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/drc_window_nets.py --def $(ECO_BUILD)/final.def \
+	    --changed $(ECO_BUILD)/changed_nets.txt --windows build/signoff/eco_trial/drc \
+	    --out $(ECO_BUILD)/reports/drc_window_nets.txt

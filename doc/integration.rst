@@ -664,7 +664,7 @@ and the GDS.
      - ``rtl/``, ``design.json``
    * - ``eco-trial-synth``
      - synthesis of the patched RTL, and its registers compared with the base
-       netlist's (``ECO_ADDED_REGISTERS`` added, default 1, none removed)
+       netlist's (``ECO_ADDED_REGISTERS`` added, default 2, none removed)
      - ``synth/``, ``synth/register_diff.txt``
    * - ``eco-trial-test``
      - the trial's header error bench on the patched RTL
@@ -691,6 +691,13 @@ and the GDS.
    * - ``eco-trial-test-routed``
      - the trial's header error bench on the netlist of ``final.odb``
      - ``test_routed/``
+   * - ``eco-trial-signoff``
+     - sign-off of the change (section "Sign-off of a trial")
+     - ``build/signoff/eco_trial/`` (outside ``ECO_BUILD``)
+   * - ``eco-trial-drc-windows``
+     - lists the changed nets that lie in the windows where that sign-off
+       ran its DRC deck (``scripts/drc_window_nets.py``)
+     - ``reports/drc_window_nets.txt``
 
 The change file holds one statement a line. ``gate NAME FUNCTION {PIN REF
 ...}`` adds a gate, which the mapping puts on a spare, and ``move INST/PIN
