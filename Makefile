@@ -424,6 +424,9 @@ signoff: gds
 # The whole run takes about 80 minutes on ten cores. RECORD=1 writes its
 # figures to runs/signoff.csv, and RELEASE=1 applies the release bars, which
 # compare the figures with that record, so the two go in runs of their own.
+# Start the release run only after make signoff has ended: a sign-off run
+# holds about 12 GB, and beside the trial's sign-off it ran this 47 GB machine
+# out of memory (run signoff-r7).
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 

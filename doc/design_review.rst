@@ -317,7 +317,8 @@ eco-trial-r1.
        has a delay cell, a timing fix uses spare buffers and delay cells
        only, and the report lists every endpoint whose slack moved.
      - the held-net comparison and the timing report of the metal-only ECO
-       stage, each with its bad cases; the trial's sign-off timing
+       stage, each with its bad cases; the trial's sign-off timing (run
+       eco-trial-r1: functional setup at SS +32.1 ps, hold floors met)
    * - B3
      - A metal-only stage inside the base's ECO script would change that
        stage's inputs and rebuild the frozen start of the trial.

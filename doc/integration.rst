@@ -9,9 +9,9 @@ the routed database of the ECO stage, which is the layout whose DEF and GDS
 sign-off judges. The manifest in that folder gives each file with the commit
 and the run that made it (``RUN``, default ``local``).
 
-The figures below are those of release 1.1. They come from run signoff-r5, a
-``make signoff`` from a clean checkout of commit 86fc48a, whose hand-off step
-wrote the files named here.
+The figures below are those of release 1.2. They come from run signoff-r7, a
+``make signoff RECORD=1`` from a clean checkout of commit 36d137e, whose
+hand-off step wrote the files named here (``runs/signoff_r7.rst``).
 
 Views
 -----
@@ -54,8 +54,9 @@ The die is 277.83 x 185.22 um and the core lies eight rows (2.16 um) inside
 it on every side. Every signal pin is a 0.024 x 0.084 um shape on the die edge.
 The floorplan places the pins where the interface specification puts them, and
 the LEF check finds every one of the 172 ports on its side. The table is taken
-from ``prs_engine.lef`` of run signoff-r5. Positions are along the edge, from
-the south-west corner.
+from ``prs_engine.lef`` of run signoff-r5, and the LEF of run signoff-r7 gives
+the same layers, pin counts and spans. Positions are along the edge, from the
+south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +112,11 @@ the chip's own drop up to the strap ends comes on top of it within the 3%
      - block's static drop
      - share of the chip's 3% budget
    * - VDD
-     - 18.4 mV, 2.62% (estimate)
+     - 18.3 mV, 2.62% (estimate, run signoff-r7)
      - 87%
    * - VSS
-     - 14.4 mV, 2.06% (estimate)
-     - 69%
+     - 14.0 mV, 2.01% (estimate, run signoff-r7)
+     - 67%
 
 Clocks
 ------
@@ -148,10 +149,10 @@ Clocks
 from a gate of its own, enabled with the divider's enable, so it has the
 waveform of ``half_clk`` and times the report link at its pin. The report
 link's budgets are 740 ps (input and output delay, most) against ``rpt_clk``
-at the pin. On the routed layout at SS the block meets them with 134.4 ps of
-setup and 224.7 ps of hold slack from ``rpt_ready``, and 355.8 ps of setup and
-62.0 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
-signoff-r5, ``model_comparison.txt``). Hold at FF is judged by sign-off.
+at the pin. On the routed layout at SS the block meets them with 124.9 ps of
+setup and 217.1 ps of hold slack from ``rpt_ready``, and 259.6 ps of setup and
+77.1 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
+signoff-r7, ``model_comparison.txt``). Hold at FF is judged by sign-off.
 
 In shift mode the test enable holds the report gate open, and
 ``rpt_clk`` is the scan clock forwarded. The ``fe_clk`` tree is delayed inside
@@ -261,7 +262,7 @@ if the model reads a group's worst slack more than 5 ps better or more than
 25 ps worse than the block. An optimistic model hides a miss at the top, and
 5 ps covers the error of interpolating the model's tables. The model is
 allowed to be pessimistic up to 25 ps because of the report link (below). Run
-signoff-r5 gave, in ps:
+signoff-r7 gave, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -273,52 +274,52 @@ signoff-r5 gave, in ps:
      - hold, model
      - verdict
    * - ingress inputs
-     - 1855.6
-     - 1855.6
-     - 34.2
-     - 34.2
+     - 1843.8
+     - 1843.8
+     - 55.2
+     - 55.2
      - pass
    * - ingress outputs
-     - 1899.2
-     - 1898.6
-     - 168.0
-     - 167.7
+     - 1881.8
+     - 1881.2
+     - 170.5
+     - 170.2
      - pass
    * - report inputs
-     - 134.4
-     - 134.5
-     - 224.7
-     - 205.5
+     - 124.9
+     - 124.4
+     - 217.1
+     - 196.4
      - pass
    * - report outputs
-     - 355.8
-     - 334.9
-     - 62.0
-     - 41.3
+     - 259.6
+     - 237.1
+     - 77.1
+     - 55.1
      - pass
    * - scan inputs
-     - 66.3
-     - 68.9
-     - 49.3
-     - 46.1
+     - 67.4
+     - 70.3
+     - 53.2
+     - 49.7
      - pass
    * - scan outputs
-     - 75.2
-     - 71.9
-     - 92.7
-     - 95.5
+     - 43.6
+     - 39.4
+     - 61.4
+     - 64.2
      - pass
    * - reset inputs
-     - 615.3
-     - 904.5
+     - 615.8
+     - 904.8
      - none
      - none
      - not judged
 
 Two limits of the models show here:
 
-* The report link reads about 19 to 21 ps more pessimistic in the model, but
-  for setup from ``rpt_ready``, where the two agree within 0.1 ps. The
+* The report link reads about 21 to 23 ps more pessimistic in the model, but
+  for setup from ``rpt_ready``, where the two agree within 0.5 ps. The
   block takes a reconvergence credit between the ``half_clk`` launch and
   ``rpt_clk`` at the port, whose paths share the ``core_clk`` tree up to the
   two gates. The model holds these as separate arcs and cannot give the
@@ -327,7 +328,7 @@ Two limits of the models show here:
   latency, but the model's arcs at the reset synchronizers carry the block's
   own clock latency. The row is shown and not judged, and the reset ports
   have no hold check. Paths from the reset ports must be timed with the
-  block's own SDC and netlist, where they meet the 740 ps bound with 615.3 ps
+  block's own SDC and netlist, where they meet the 740 ps bound with 615.8 ps
   to spare.
 
 Scan
@@ -368,7 +369,9 @@ Spare cells
 From release 1.2 the base layout carries spare cells, so that a late logic
 change can be made in the metal layers alone. The figures of this section are
 those of the base with spare cells built in run eco-trial-r0, not of release
-1.1. Run signoff-r6 rebuilt the same layout from a clean checkout. That base holds 1,944 spare cells (273.6 um2) in 100 islands beside
+1.1. Runs signoff-r6 and signoff-r7 rebuilt the same layout from clean
+checkouts (the same ``final.def``, byte for byte). That base holds 1,944
+spare cells (273.6 um2) in 100 islands beside
 98,260 placed instances without macros and spares, and it signed off with
 +40.1 ps of functional setup at SS and +9.2 ps of hold at FF. Of the
 islands, 78 lie on a lattice aligned with the M5 strap gaps and 22 were added
@@ -718,7 +721,8 @@ island's tie nets:
    * - NAND2
      - ``NAND2x1``, ``AOI21x1`` with B low, ``AOI22x1`` with B1 and B2 low
    * - NOR2
-     - ``NOR2x1``, ``OAI21x1`` with B high, ``OAI22x1`` with B1 and B2 high
+     - ``NOR2x1``, ``OAI21x1`` with B high, ``OAI22x1`` with B1 and B2 high,
+       ``AOI21x1`` with A2 high, ``AOI22x1`` with A2 and B2 high
    * - AND2
      - ``AND2x2``, ``AO22x1`` with B1 and B2 low
    * - OR2
@@ -726,7 +730,8 @@ island's tie nets:
    * - buffer
      - ``BUFx4``, ``HB4xp67``
    * - inverter
-     - ``INVx2``, ``XNOR2x1`` with B low, ``XOR2x1`` with B high
+     - ``INVx2``, ``XNOR2x1`` with B low, ``XOR2x1`` with B high, ``AOI21x1``
+       with A2 high and B low, ``AOI22x1`` with A2 high and B1 and B2 low
    * - any other
      - the same type only (XOR2, XNOR2, HB4, AOI21, OAI21, AOI22, OAI22,
        AO22, the scan flop and the clock gate)
@@ -804,18 +809,23 @@ through its increment: a registered full flag, set on a header error at
 0xFFFE, masks q0 at the root of the carry chain and in bit 1's increment and
 turns bit 0's increment into q0.
 
-In run eco-trial-r1 its 29 gates and 2 flops went onto spares of 8 islands,
-13 of them bound to island i012 beside the counter, with the farthest point
-37.9 um from its spare. The two flops joined two different chains. 73 nets
-were rerouted with no router or antenna violation, and all 93,105 held nets
-stayed byte for byte as in the base. The behaviour run on the routed trial
-passes (65,537 header errors read 0x0001FFFF). Every hold floor is met, but
-functional setup at SS is -25.9 ps at ``header_errors[15]``, behind the
-carry chain, whose root now reaches island i012 and back. The trial's
-sign-off passed its design, placement, bench, coverage, frozen and lvs
-groups before it was stopped, and the other groups have no verdict yet.
-Four structures were tried (run eco-trial-r1 lists them), the best at
--3.8 ps, so this target stays open.
+In run eco-trial-r1 (inside the record run signoff-r7) its 30 gates and 2
+flops went onto spares of 8 islands, 14 of them bound to island i012 beside
+the counter, with the farthest point 37.9 um from its spare. The chain's root
+takes the counter flop's own complement and the full flag into a NOR2 (an
+AOI21 with A2 high), one stage from the flop. The two flops joined two
+different chains. 74 nets were rerouted with no router or antenna violation,
+and all 93,105 held nets stayed byte for byte as in the base. The stage's
+own timing met every floor, functional setup at SS at +31.5 ps. The behaviour
+run on the routed trial passes (65,537 header errors read 0x0001FFFF).
+Its sign-off ran frozen, equiv, rtl and the timing, layout, decks and
+function groups, and every one of its 24 checks passed (SIGNOFF PARTIAL, the
+verdict of a run with ``--only``): no cell added, removed, moved or resized,
+74 nets rerouted, functional setup at SS +32.1 ps and hold +9.2 ps at FF.
+Its DRC deck judged 107 of 532 windows, which hold 54 of the 74 rerouted
+nets; the 20 others, around islands i012 and i020, were not judged by it.
+Four earlier structures missed setup at SS (-38.0 to -3.8 ps); run
+eco-trial-r1 lists them and what limited each.
 
 Estimates
 ---------

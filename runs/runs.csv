@@ -48,5 +48,7 @@ recovery-I3,ec867be+,ECO and sign-off slack,32.5 (sign-off),0,9.7 (flow FF),,0,0
 recovery-I4,86fc48a,ECO,36.9,0,9.7 (FF),,0,0,,98375,"only chained SRAM clock pins moved up; clock-pin slew 35.5 ps at TT; hold 2,641; SLVT 6.7%"
 signoff-r5,86fc48a,sign-off (whole),37.1,0,9.6 (FF),,0,0,14085,98375,"make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; IR 2.62%/2.06%; 7 of 7 project steps; 93 min; release 1.1"
 release-1.1,86fc48a,sign-off (whole; release bars),37.1,0,9.6 (FF),,0,0,14085,98375,"signoff run --release on the layout of signoff-r5; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22 figures equal; 72 min at -j 10"
-eco-trial-r1,9b5a229,metal-only ECO (trial),-25.9 (stage),,9.7 (stage shift FF),,0,0,,,"29 gates and 2 flops on spares; 73 nets rerouted, 0 router violations, 93105 held nets unchanged; setup floor missed on the counter's carry chain; routed behaviour run passes; sign-off stopped after 6 groups passed"
+eco-trial-r1,36d137e,metal-only ECO (trial; sign-off),32.1,0,9.2 (FF),,0,0,,,"in the record run signoff-r7: 30 gates and 2 flops on spares; 74 nets rerouted, 0 router violations, 93105 held nets unchanged; stage setup +31.5 ps at SS; routed behaviour run passes; sign-off of frozen, equiv, rtl, timing, layout, decks and function: 24 of 24 checks passed (PARTIAL as --only gives); 0 cells added, removed, moved or resized; setup +32.1 ps at SS, hold +9.2 ps at FF; first sign-off killed by out of memory beside the release run, run again alone"
 signoff-r6,9b5a229,sign-off (whole),40.1,0,9.2 (FF),,0,0,14308,98260,"make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; 1944 spares; 26.850 mW; breakdown and scan-shift failed on counting spares and passed on the same build at dffe6b3; record of release 1.2"
+signoff-r7,36d137e,sign-off (whole),40.1,0,9.2 (FF),,0,0,14308,98260,"make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; base byte for byte as signoff-r6; 1944 spares; 26.850 mW; 9 of 10 project steps (the trial sign-off ran out of memory beside the release run and was run again alone); record of release 1.2"
+release-1.2,36d137e,sign-off (whole; release bars),40.1,0,9.2 (FF),,0,0,14308,98260,"signoff run --release on the layout of signoff-r7; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22 figures equal; 92 min at -j 7"
