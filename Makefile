@@ -5,7 +5,24 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON ?= design.json
-BUILD ?= build/flow
+
+# SPEED GRADE
+# GRADE selects the core clock (1350 for 740 ps, 1500 for 666 ps), which the
+# constraints and the grade's settings file read from the environment. The
+# 1.35 GHz grade keeps the folders and configurations without a suffix.
+GRADE ?= 1350
+GRADES := 1350 1500
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter-out 1350,$(GRADE)),_$(GRADE))
+GRADE_SETTINGS := $(wildcard flow/settings_$(GRADE).tcl)
+BUILD ?= build/flow$(GRADE_SUFFIX)
+SIGNOFF_CONFIG := signoff/prs_engine$(GRADE_SUFFIX).toml
+SIGNOFF_NAME := prs_engine$(GRADE_SUFFIX)
+CORE_PERIOD_NS := $(shell python3 scripts/grade_design.py --grades constraints/grades.tcl --grade $(GRADE) --print-period)
+export CORE_PERIOD_NS
+export GRADE
 LANES ?= 2
 PLATFORM_DIR := $(BUILD)/platform
 STAMPS := $(BUILD)/stamps
@@ -21,6 +38,18 @@ endif
 
 NETLIST = $(BUILD)/synth/$(TOP).v
 SDC_FILE := constraints/func.sdc
+SDC_INPUTS := $(SDC_FILE) constraints/grades.tcl
+
+# A grade other than 1350 has a design description of its own in its build,
+# with the core clock at the grade's period, for sign-off and its bench.
+ifeq ($(GRADE),1350)
+GRADE_DESIGN_JSON := $(DESIGN_JSON)
+else
+GRADE_DESIGN_JSON := $(BUILD)/design.json
+$(GRADE_DESIGN_JSON): $(DESIGN_JSON) constraints/grades.tcl scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(DESIGN_JSON) --grades constraints/grades.tcl --grade $(GRADE) --out $@
+endif
 
 export FLOW_HOME THREADS LANES
 export FLOW_DIR := flow
@@ -72,9 +101,11 @@ test-tech:
 $(BUILD)/parameters: FORCE
 	@mkdir -p $(@D)
 	@echo "LANES=$(LANES)" > $@.new
+	@echo "GRADE=$(GRADE)" >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-INPUTS_synth = $(BUILD)/parameters $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl $(SDC_FILE) $(PLATFORM_FILES)
+INPUTS_synth = $(BUILD)/parameters $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl \
+    $(GRADE_SETTINGS) $(SDC_INPUTS) $(PLATFORM_FILES)
 
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sum
@@ -83,7 +114,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 	    $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
 
 # LAYOUT STAGES
-LAYOUT_SCRIPTS := flow/settings.tcl flow/spare_cells.tcl flow/spares.json flow/open.tcl $(SDC_FILE) $(PLATFORM_FILES)
+LAYOUT_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/spare_cells.tcl flow/spares.json flow/open.tcl $(SDC_INPUTS) $(PLATFORM_FILES)
 INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
 INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
 INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl flow/ir_drop.tcl $(BUILD)/2_floorplan.odb
@@ -128,11 +159,11 @@ check-chains: $(BUILD)/final.def
 	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 check-flow: $(BUILD)/4_place.def
-	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 4_place \
+	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 4_place --name $(SIGNOFF_NAME) \
 	    --logs $(BUILD)/1_setup.log $(BUILD)/2_floorplan.log $(BUILD)/3_power_grid.log $(BUILD)/4_place.log
 
 check-route: $(BUILD)/final.def
-	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 7_eco --hold --routed \
+	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 7_eco --hold --routed --name $(SIGNOFF_NAME) \
 	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log $(BUILD)/7_eco.log $(BUILD)/7_eco_report.log
 	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops 17152 \
 	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
@@ -149,23 +180,35 @@ equivalence-routed: $(BUILD)/final.def
 scan-shift: $(BUILD)/final.def
 	DATABASE=$(BUILD)/7_eco.odb CHAINS=$(BUILD)/reports/5_cts_scan_chains.txt $(SCAN_SHIFT) $(BUILD)
 
-early: $(BUILD)/4_place.def
-	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/$(notdir $(BUILD))_early
+early: $(BUILD)/4_place.def $(GRADE_DESIGN_JSON)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out build/signoff/$(notdir $(BUILD))_early
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when one before it failed, so that one CI run shows all
-# failures, and the target fails at the end if any step did.
+# failures, and the target fails at the end if any step did. The 1.5 GHz
+# grade goes through placement, its flow gate and its early sign-off beside
+# the 1.35 GHz grade's steps, on threads of its own.
 CI_STEPS := ci-tests ci-bench ci-flow ci-early ci-equivalence ci-floorplan
+CI_GRADE_STEPS := ci-grade-flow ci-early ci-floorplan
+CI_GRADE_THREADS ?= 6
 
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p build; rm -f build/ci_verdicts.txt; \
+	for lane in "1350 $(THREADS) $(CI_STEPS)" "1500 $(CI_GRADE_THREADS) $(CI_GRADE_STEPS)"; do \
+	    ( set -- $$lane; grade=$$1; threads=$$2; shift 2; \
+	    for step in "$$@"; do \
+	        echo "=== $$step (grade $$grade)"; \
+	        $(MAKE) --no-print-directory GRADE=$$grade THREADS=$$threads $$step > build/ci_$${grade}_$$step.log 2>&1 \
+	            && echo "passed $$step $$grade" >> build/ci_verdicts.txt \
+	            || echo "failed $$step $$grade" >> build/ci_verdicts.txt; \
+	        tail -40 build/ci_$${grade}_$$step.log; \
+	    done ) & \
 	done; \
-	count=$(words $(CI_STEPS)); bad=$$(echo $$failed | wc -w); \
-	echo "ci: $$((count - bad)) passed, $$bad failed"; \
-	test -z "$$failed" || { echo "failed steps:$$failed"; exit 1; }
+	wait; \
+	count=$$(( $(words $(CI_STEPS)) + $(words $(CI_GRADE_STEPS)) )); bad=$$(grep -c '^failed' build/ci_verdicts.txt); \
+	echo "ci: $$(grep -c '^passed' build/ci_verdicts.txt) of $$count passed, $$bad failed"; \
+	grep '^failed' build/ci_verdicts.txt; \
+	test "$$(grep -c '^passed' build/ci_verdicts.txt)" -eq "$$count"
 
 ci-tests: tech
 	python3 -m pytest -q tests/
@@ -182,8 +225,12 @@ ci-flow:
 	$(MAKE) eco-map-bad
 	$(MAKE) eco-trial-global
 
-ci-early: $(BUILD)/4_place.def
-	$(SIGNOFF) run signoff/prs_engine.toml --early $(BUILD)/4_place.def --out build/signoff/ci_early
+ci-grade-flow:
+	$(MAKE) place route_trial
+	$(MAKE) check-flow
+
+ci-early: $(BUILD)/4_place.def $(GRADE_DESIGN_JSON)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out build/signoff/ci_early$(GRADE_SUFFIX)
 
 ci-equivalence: equivalence-routed
 
@@ -237,7 +284,7 @@ $(STAMPS)/gds.sum: $(INPUTS_gds)
 # Targets of the requirements that sign-off does not measure. Each check writes
 # its figure into FIGURES, and fails on a miss or when it cannot run.
 include tools/checks.mk
-CHECKS ?= build/checks
+CHECKS ?= build/checks$(GRADE_SUFFIX)
 FIGURES := $(CHECKS)/figures.json
 ROUTED_DB = $(BUILD)/7_eco.odb
 ROUTED_DEF = $(BUILD)/final.def
@@ -335,6 +382,17 @@ picture: $(BUILD)/final.def
 	    --lefs $(filter-out %/tech7.lef,$(PLATFORM_LEFS)) --out $(IMAGES)/spare_islands.png 2>&1 \
 	    | tee -a $(BUILD)/7_picture.log
 
+# TIMING TABLE
+# Worst setup paths at SS by class and unit pair, and the endpoints under 0,
+# 10 and 30 ps by unit, on the placed database, after the clock tree and on
+# the routed database with its extracted wires.
+.PHONY: timing-table
+timing-table: $(BUILD)/4_place.def $(BUILD)/final.def
+	TABLE_STAGE=4_place $(LAYOUT) flow/timing_table.tcl 2>&1 | tee $(BUILD)/timing_table_place.log
+	TABLE_STAGE=5_cts $(LAYOUT) flow/timing_table.tcl 2>&1 | tee $(BUILD)/timing_table_cts.log
+	TABLE_STAGE=7_eco TABLE_SPEF=$(BUILD)/7_eco.spef $(LAYOUT) flow/timing_table.tcl 2>&1 \
+	    | tee $(BUILD)/timing_table_routed.log
+
 # IR ESTIMATE
 # The routed layout's static drop with the requirements' macro power, which
 # stands in for sign-off's ir check while that check adds the stated power to
@@ -347,7 +405,7 @@ ir-estimate: $(BUILD)/final.def
 # stand-alone constraints of both modes and a timing model at each corner, each
 # corner in a session of its own, and copies of the GDS, SPEF and technology
 # script. The LEF check and the model's comparison with the block run last, and
-# the manifest names the commit and RUN.
+# the manifest names the grade, the commit and RUN.
 RUN ?= local
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -381,6 +439,7 @@ $(BUILD)/handoff/done: $(STAMPS)/handoff.sum
 	    && HANDOFF_SIDE=model RUN=$(RUN) $(LAYOUT) flow/handoff_compare.tcl 2>&1 | tee $(@D)/logs/compare_model.log \
 	    || failed="$$failed model"; \
 	commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain -- . ':!runs/signoff.csv')" || echo -dirty); \
+	printf '%-18s %-30s %s %s\n' grade $(GRADE) $$commit $(RUN) > $(@D)/manifest.txt; \
 	for view in $(HANDOFF_VIEWS); do \
 	    test -e $(@D)/$${view#*:} || { echo "handoff: $${view#*:} is missing" >&2; failed="$$failed $${view%%:*}"; }; \
 	    printf '%-18s %-30s %s %s\n' $${view%%:*} $${view#*:} $$commit $(RUN) >> $(@D)/manifest.txt; \
@@ -392,15 +451,16 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed checks breakdown ir-estimate scan-shift \
-    equivalence-routed handoff
+SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed eco-trial-chains \
+    eco-trial-scan-shift checks breakdown ir-estimate scan-shift equivalence-routed handoff
 
 # The sign-off run goes side by side with the project's checks, which take
 # about 40 minutes one after the other, each step with a log of its own. The
 # metal-only trial is routed, signed off and run after the base's sign-off
 # run, so that one sign-off runs at a time. Each make writes its stage stamps
 # through a file of its own first.
-ECO_SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed
+ECO_SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed \
+    eco-trial-chains eco-trial-scan-shift
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff_steps; \
@@ -430,15 +490,19 @@ signoff: gds
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
-signoff-run: $(BUILD)/final.gds
-	$(SIGNOFF) run signoff/prs_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/full 2>&1 | tee build/signoff_full.log
+signoff-run: $(BUILD)/final.gds $(GRADE_DESIGN_JSON)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full$(GRADE_SUFFIX) 2>&1 \
+	    | tee build/signoff_full$(GRADE_SUFFIX).log
 
 # METAL-ONLY ECO
+# A figure of the flow's settings, the grade's own file last
+setting = $(or $(lastword $(shell sed -n -E 's/^set $(1) +([0-9.]+).*/\1/p' flow/settings.tcl $(GRADE_SETTINGS))),$(error flow settings have no $(1)))
+
 # TRIAL RTL AND SYNTHESIS
 # The change's RTL is a patch applied to a copy of rtl/ in the ECO build, and
 # its design.json names the copies. Synthesis of the copies is the reference of
 # the change, compared register by register with the base netlist.
-ECO_BUILD ?= build/eco_trial
+ECO_BUILD ?= build/eco_trial$(GRADE_SUFFIX)
 ECO_CHANGE ?= eco/trial
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
@@ -451,7 +515,7 @@ $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; sha256sum $(sort $(INPUTS_$*)) | sha256sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-INPUTS_eco_rtl = $(DESIGN_JSON) $(wildcard rtl/*) $(ECO_CHANGE)/rtl.patch
+INPUTS_eco_rtl = $(GRADE_DESIGN_JSON) $(wildcard rtl/*) $(ECO_CHANGE)/rtl.patch
 eco-trial-rtl: $(ECO_BUILD)/rtl.done
 $(ECO_BUILD)/rtl.done: $(ECO_STAMPS)/eco_rtl.sum
 	rm -rf $(ECO_BUILD)/rtl $@
@@ -460,12 +524,12 @@ $(ECO_BUILD)/rtl.done: $(ECO_STAMPS)/eco_rtl.sum
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 	    d["inc"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["inc"] or []]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_BUILD) $(ECO_DESIGN_JSON)
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(GRADE_DESIGN_JSON) $(ECO_BUILD) $(ECO_DESIGN_JSON)
 	touch $@
 
 $(ECO_RTL_FILES) $(ECO_DESIGN_JSON): $(ECO_BUILD)/rtl.done ;
 
-INPUTS_eco_synth = $(BUILD)/parameters $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE) \
+INPUTS_eco_synth = $(BUILD)/parameters $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) tools/synth.tcl flow/settings.tcl $(GRADE_SETTINGS) $(SDC_INPUTS) \
     $(PLATFORM_FILES)
 eco-trial-synth: $(ECO_NETLIST)
 	python3 scripts/compare_registers.py --base $(NETLIST) --changed $(ECO_NETLIST) --added $(ECO_ADDED_REGISTERS) \
@@ -565,6 +629,7 @@ eco-trial-timing: $(ECO_BUILD)/timing/trial.done
 $(ECO_BUILD)/timing/trial.done: $(ECO_STAMPS)/metal_timing.sum
 	METAL_ECO_SIDE=trial $(METAL_TIMING) $(LAYOUT) flow/metal_eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/6_timing.log
 	python3 flow/metal_eco_report.py --eco $(ECO_BUILD) --base $(BUILD)/final.def --map-report $(ECO_MAP_REPORT) \
+	    --setup-floor $(call setting,eco_trial_setup_floor) --hold-floor $(call setting,eco_trial_hold_floor) \
 	    --out $(ECO_BUILD)/reports/eco_trial.txt
 	touch $@
 
@@ -577,6 +642,22 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMPS)/metal_gds.sum
 
 $(foreach stage,metal_map metal_global metal_route metal_base_timing metal_timing metal_gds,$(eval $(ECO_STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
 
+# CHAINS OF THE CHANGE
+# The chain check and the shift simulation of the change's routed layout, each
+# against the change's own chain listing, in which every new flop sits in the
+# hop that the mapping gave it. The spares of the mapping report count as used,
+# and the chains hold the base's 17,152 scan flops and the added registers.
+ECO_SCAN_CHAINS = $(ECO_BUILD)/reports/metal_eco_scan_chains.txt
+.PHONY: eco-trial-chains eco-trial-scan-shift
+eco-trial-chains: $(ECO_BUILD)/final.def
+	awk '$$1 == "gate" { print $$4 }' $(ECO_MAP_REPORT) > $(ECO_BUILD)/reports/metal_eco_spares.txt
+	python3 scripts/check_scan_chains.py --def $(ECO_BUILD)/final.def --sdc $(SDC_FILE) \
+	    --chain-flops $$((17152 + $(ECO_ADDED_REGISTERS))) --chains $(ECO_SCAN_CHAINS) \
+	    --used-spares $(ECO_BUILD)/reports/metal_eco_spares.txt
+
+eco-trial-scan-shift: $(ECO_BUILD)/final.def
+	DATABASE=$(ECO_BUILD)/final.odb CHAINS=$(ECO_SCAN_CHAINS) $(SCAN_SHIFT) $(ECO_BUILD)
+
 # SIGN-OFF OF THE CHANGE
 # The change's layout is signed off against the base's final DEF, with its own
 # configuration and folder, after the base's own sign-off run. It runs whether
@@ -584,13 +665,13 @@ $(foreach stage,metal_map metal_global metal_route metal_base_timing metal_timin
 ECO_SIGNOFF_GROUPS := frozen,equiv,rtl,timing,layout,decks,function
 .PHONY: eco-trial-signoff
 eco-trial-signoff: $(ECO_BUILD)/final.gds eco-trial-synth
-	$(SIGNOFF) run signoff/eco_trial.toml --only $(ECO_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) --out build/signoff/eco_trial \
-	    2>&1 | tee build/signoff_eco_trial.log
+	$(SIGNOFF) run signoff/eco_trial$(GRADE_SUFFIX).toml --only $(ECO_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/eco_trial$(GRADE_SUFFIX) 2>&1 | tee build/signoff_eco_trial$(GRADE_SUFFIX).log
 
 # The changed nets that lie in the windows where the trial's sign-off ran its
 # DRC deck, read from that run's window files.
 .PHONY: eco-trial-drc-windows
 eco-trial-drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_window_nets.py --def $(ECO_BUILD)/final.def \
-	    --changed $(ECO_BUILD)/changed_nets.txt --windows build/signoff/eco_trial/drc \
+	    --changed $(ECO_BUILD)/changed_nets.txt --windows build/signoff/eco_trial$(GRADE_SUFFIX)/drc \
 	    --out $(ECO_BUILD)/reports/drc_window_nets.txt

@@ -1,8 +1,26 @@
 # Times in ps and capacitances in fF, the units of the kit's Liberty.
 
+# SPEED GRADE
+# GRADE comes from make or from the sign-off mode's variables, and the 1.35 GHz
+# grade is the default. Every time below that follows the core clock is
+# computed from the grade's period.
+source constraints/grades.tcl
+set grade 1350
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+set core_period [dict get $core_periods $grade]
+set half_period [expr {2 * $core_period}]
+
+# Setup uncertainty is 3% of the period, rounded up to 0.01 ps so that it never
+# falls under the exact figure.
+proc setup_uncertainty {period} {
+    return [expr {ceil($period * 3.0 - 1e-6) / 100.0}]
+}
+
 # CORE CLOCK
-create_clock -name core_clk -period 740 [get_ports core_clk]
-set_clock_uncertainty -setup 22.2 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # HALF-RATE CLOCK
@@ -11,7 +29,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # with the rising ones odd, as in "SDC, chapter 6: generated clocks".
 create_generated_clock -name half_clk -source [get_ports core_clk] -edges {1 2 5} \
     [get_pins u_clocks.u_half_gate.u_icg/GCLK]
-set_clock_uncertainty -setup 44.4 [get_clocks half_clk]
+set_clock_uncertainty -setup [setup_uncertainty $half_period] [get_clocks half_clk]
 set_clock_uncertainty -hold 8 [get_clocks half_clk]
 
 # REPORT CLOCK
@@ -21,7 +39,7 @@ set_clock_uncertainty -hold 8 [get_clocks half_clk]
 # "Generated clocks: create_generated_clock for divided and multiplied clocks".
 create_generated_clock -name rpt_clk -source [get_ports core_clk] -edges {1 2 5} \
     [get_ports rpt_clk]
-set_clock_uncertainty -setup 44.4 [get_clocks rpt_clk]
+set_clock_uncertainty -setup [setup_uncertainty $half_period] [get_clocks rpt_clk]
 set_clock_uncertainty -hold 8 [get_clocks rpt_clk]
 
 # FRONT-END CLOCK
@@ -51,9 +69,9 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # fe_clk is asynchronous to core_clk. Data crosses through the FIFO macro, and only Gray
 # pointers and reset copies cross between registers, each into a two-stage synchronizer.
 # A setup bound of one core period keeps the Gray bits within one count of each other.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
-set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
 # RESETS
@@ -62,7 +80,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fe_clk [get_ports fe_rst_n]
 set reset_ports [get_ports {core_rst_n fe_rst_n}]
-set_max_delay 740 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # INGRESS INTERFACE
@@ -76,6 +94,8 @@ set_output_delay {*}$fe_edge -max 1830 $ingress_outputs
 set_output_delay {*}$fe_edge -min 0 $ingress_outputs
 
 # REPORT INTERFACE
+# The DSP subsystem lies across the modem, so the 740 ps outside the block are
+# mostly wire and stay the same in every grade.
 set report_inputs [get_ports rpt_ready]
 set report_outputs [get_ports {rpt_valid rpt_last rpt_data[*]}]
 set_input_delay -clock rpt_clk -max 740 $report_inputs
@@ -85,12 +105,13 @@ set_output_delay -clock rpt_clk -min 0 $report_outputs
 
 # SCAN PORTS
 # The chains only shift in shift mode, and in functional mode the scan ports are
-# static. They keep half the core period outside, as the report link does, so
-# that every path through them stays timed against a real budget. Every chain
-# begins and ends on a core_clk flop, and the fe_clk flops lie inside one chain
-# between lockup latches, so no path through a scan port crosses into fe_clk.
+# static. They keep half the core period outside, so that every path through
+# them stays timed against a real budget. Every chain begins and ends on a
+# core_clk flop, and the fe_clk flops lie inside one chain between lockup
+# latches, so no path through a scan port crosses into fe_clk.
 set scan_edge [at_mean_arrival core_clk]
-set_input_delay {*}$scan_edge -max 370 [get_ports {scan_in[*]}]
+set scan_budget [expr {$core_period / 2.0}]
+set_input_delay {*}$scan_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_edge -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0 [get_ports {scan_out[*]}]

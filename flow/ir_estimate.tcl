@@ -3,11 +3,10 @@ source $::env(FLOW_DIR)/open.tcl
 
 # IR DROP OF THE ROUTED LAYOUT
 # The macros draw the power that the requirements give them for IR, and the
-# cells share by area the cell power of the sign-off power check's workload at
-# the typical corner (24.4 mW, run signoff-r1). The run fails above the limit
-# on either rail.
+# cells share by area the routed estimate's cell power of the settings. The
+# run fails above the limit on either rail.
 set ir_stage 7_eco
-set cell_power_mw 24.4
+set cell_power_mw $routed_cell_power_mw
 set ir_limit_pct 3.0
 source $::env(FLOW_DIR)/ir_drop.tcl
 

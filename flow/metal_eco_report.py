@@ -4,11 +4,7 @@ import collections
 import os
 import sys
 
-# Release floors that sign-off judges finally: setup at SS in both modes, and
-# hold at every corner in both modes, in ps.
-SETUP_FLOOR = 30.0
 SETUP_CORNER = "SS"
-HOLD_FLOOR = 7.5
 MOVE_LIMIT = 0.1  # ps
 MODES = ("func", "shift")
 STEPS = ("patch", "global", "detailed", "splice", "compare")
@@ -80,6 +76,8 @@ def main():
     parser.add_argument("--base", required=True, help="routed DEF of the base layout")
     parser.add_argument("--map-report", help="report of the mapping step, copied in when it exists")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--setup-floor", type=float, required=True, help="ps of setup at SS in both modes")
+    parser.add_argument("--hold-floor", type=float, required=True, help="ps of hold at every corner in both modes")
     arguments = parser.parse_args()
 
     facts, spares = read_facts(arguments.eco)
@@ -161,9 +159,9 @@ def main():
         for corner in corners:
             groups = tables["trial", mode, corner][0]
             hold = worst(values[1] for values in groups.values())
-            checks = [("hold", hold, HOLD_FLOOR)]
+            checks = [("hold", hold, arguments.hold_floor)]
             if corner == SETUP_CORNER:
-                checks.insert(0, ("setup", worst(values[0] for values in groups.values()), SETUP_FLOOR))
+                checks.insert(0, ("setup", worst(values[0] for values in groups.values()), arguments.setup_floor))
             for check, slack, floor in checks:
                 verdict = "pass" if slack is not None and slack >= floor else "FAIL"
                 lines.append(f"  {mode:6s} {corner:6s} {check:6s} {text(slack):>8s} ps, floor {floor} ps: {verdict}")

@@ -84,6 +84,9 @@ set edge_reach 1.0
 set ir_voltage 0.7
 set macro_power_mw {fakeram_256x128 3.0 fakeram_256x64 2.0 fakeregfile_64x64 1.0}
 set cell_power_mw 20.0
+# The routed estimate takes the cell power of the sign-off power check's
+# workload at the typical corner (run signoff-r1).
+set routed_cell_power_mw 24.4
 
 # PLACEMENT
 # The gaps beside the store banks are held to 30% during global placement,
@@ -178,3 +181,14 @@ set global_route_iterations 50
 # 30 ps that sign-off must see.
 set route_setup_margin 25
 set detailed_route_iterations 64
+
+# METAL-ONLY ECO
+# The trial's floors, in ps: setup at SS in both modes, hold at every corner.
+set eco_trial_setup_floor 30
+set eco_trial_hold_floor 7.5
+
+# SPEED GRADE
+# A grade other than the 1.35 GHz one sets what differs in a file of its own.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "1350"} {
+    source $::env(FLOW_DIR)/settings_$::env(GRADE).tcl
+}

@@ -1,0 +1,2 @@
+# Core clock period of each speed grade, in ps
+set core_periods [dict create 1350 740 1500 666]
