@@ -593,10 +593,11 @@ prefix instead. The prefix is how the later steps tell spares apart:
   as a class of their own.
 * The chain check (``scripts/check_scan_chains.py``) wants the spare flops
   and clock gates off the chains, with their inputs on their island's low
-  net. A
-  spare listed as used (``--used-spares``) may take a clock on ``CLK`` and
-  data on ``D`` or ``ENA``, but its ``SE`` and ``SI`` must still be tied low.
-  Spares are left out of its chain lengths and of the scan enable rule.
+  net. A spare listed as used (``--used-spares``) may take a clock on
+  ``CLK`` and data on ``D`` or ``ENA``, and its ``SE`` and ``SI`` stay tied
+  low while it is off the chains. A used spare flop that a change put on a
+  chain is judged as a scan flop, in the chain lengths, the listing and the
+  scan enable rule. Every other spare is left out of those.
 
 A spare is free while all its pins are on its island's tie nets or on none.
 
@@ -625,10 +626,21 @@ were. ``QN`` drives ``SI`` as in the other hops, with no inverter between,
 and the spare is a plain scan flop, which may follow a synchronizer's first
 stage.
 
-Note that the chain check (``scripts/check_scan_chains.py``) holds every
-spare off the chains, used or not, and counts only base flops. It judges the
-base layout. A trial with stitched spare flops is judged by sign-off and by
-its own ECO report, not by that check.
+The mapping writes the trial's own chain listing
+(``reports/metal_eco_scan_chains.txt`` in ``ECO_BUILD``), in the format of
+the base's. It is the base listing with each new flop in its hop, just
+before the flop whose ``SI`` it took over and with that flop's clock
+columns, and with the positions and lengths counted again. The mapping stops
+if the listing does not give the hop's first flop right before it. This
+listing, not the base's, goes to the tester with a trial layout.
+
+``make eco-trial-chains`` runs the chain check on the trial's ``final.def``
+against that listing, with the spares of the mapping report as used and
+17,152 plus ``ECO_ADDED_REGISTERS`` scan flops. ``make eco-trial-scan-shift``
+runs the shift simulation of the trial's ``final.odb`` with the same listing.
+The shift simulation checks each chain's length and polarity only, so a new
+flop listed at another hop of its own chain passes it. The chain check's
+listing rule catches that case.
 
 Metal-only ECO
 --------------
@@ -674,7 +686,8 @@ and the GDS.
      - ``test_rtl/``
    * - ``eco-trial-map``
      - maps ``change.eco`` onto the base's free spares
-     - ``1_map.odb``, ``changed_nets.txt``, ``reports/metal_eco_map.txt``
+     - ``1_map.odb``, ``changed_nets.txt``, ``reports/metal_eco_map.txt``,
+       ``reports/metal_eco_scan_chains.txt``
    * - ``eco-trial-global``
      - strips the changed nets' wires into a patched DEF, and routes them
        globally in a scratch design that holds every other net
@@ -694,6 +707,12 @@ and the GDS.
    * - ``eco-trial-test-routed``
      - the trial's header error bench on the netlist of ``final.odb``
      - ``test_routed/``
+   * - ``eco-trial-chains``
+     - the chain check of ``final.def`` against the trial's chain listing
+     - ``reports/metal_eco_spares.txt``
+   * - ``eco-trial-scan-shift``
+     - the shift simulation of ``final.odb`` with the trial's chain listing
+     - ``scan_shift/``
    * - ``eco-trial-signoff``
      - sign-off of the change (section "Sign-off of a trial")
      - ``build/signoff/eco_trial/`` (outside ``ECO_BUILD``)
@@ -701,6 +720,11 @@ and the GDS.
      - lists the changed nets that lie in the windows where that sign-off
        ran its DRC deck (``scripts/drc_window_nets.py``)
      - ``reports/drc_window_nets.txt``
+   * - ``eco-trial-drc-seeds``
+     - further draws of that DRC (``--seed`` 1 to 10) until every window
+       that holds a changed net has been judged (``scripts/drc_seed_draws.sh``,
+       ``scripts/drc_window_cover.py``)
+     - ``build/signoff/eco_trial_drc_seed_N/``, ``reports/drc_seeds.txt``
 
 The change file holds one statement a line. ``gate NAME FUNCTION {PIN REF
 ...}`` adds a gate, which the mapping puts on a spare, and ``move INST/PIN
@@ -796,6 +820,22 @@ against the synthesis of the patched RTL. The layout is frozen against the
 base's ``build/flow/final.def``: the ports, the base layers, the placement,
 the pins, their order and the outline must stay as they are. No layer is held
 under the others, since the change may reroute on every metal and via layer.
+
+The DRC of a sign-off runs the deck on a draw of the die's 10 um windows
+only (107 of the 532), so a changed net can lie wholly outside it. We
+therefore draw again with ``make eco-trial-drc-seeds``. Each seed from 1 to
+10 is a DRC-only run into ``build/signoff/eco_trial_drc_seed_N`` (the grade's
+suffix follows ``eco_trial``), and the loop stops as soon as the base
+sign-off and the seeds so far have judged every window that holds wiring or
+a pin of a changed net. The windows are counted in columns and rows from the
+die's lower left corner, and a judged window is placed on that grid from the
+metal of its clipped GDS. ``reports/drc_seeds.txt`` gives each draw's DRC
+verdict, its items and its windows, and then the windows and the nets that
+no draw judged. The target fails when a draw's DRC does not pass, when a
+draw's report or window files are missing or were made from another DEF or
+GDS, and when a window of a changed net is left unjudged after the last
+seed. Because the seeds are separate runs, each one repeats the comparison
+of the GDS with the database.
 
 What the trial showed
 ~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,8 @@
 # spare of its function within the mapping reach, and rewires in the netlist
 # only: the spare's inputs leave its island's tie nets for the change's nets.
 # No cell is added, removed, moved or resized. Writes the mapped database,
-# the list of every net whose pins changed, and a report.
+# the list of every net whose pins changed, the chain listing with the new
+# flops in their hops, and a report.
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/spare_cells.tcl
 set_thread_count $::env(THREADS)
@@ -12,7 +13,8 @@ set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 set report_file $report_dir/metal_eco_map.txt
-file delete $report_file $eco_dir/1_map.odb $eco_dir/changed_nets.txt
+set listing_file $report_dir/metal_eco_scan_chains.txt
+file delete $report_file $listing_file $eco_dir/1_map.odb $eco_dir/changed_nets.txt
 
 read_db $::env(ECO_BASE_DB)
 set block [ord::get_db_block]
@@ -422,11 +424,13 @@ proc leaf_net {pattern spare scanned} {
 # new flop goes into a chain that no other flop of the change went into, so
 # the chains stay within one flop of each other.
 set chain_of [dict create]
+set chain_rows [dict create]
 set taken_chains {}
 set channel [open $::env(ECO_SCAN_LISTING)]
 while {[gets $channel line] >= 0} {
     if {[regexp {^(\d+) \d+ (\S+)} $line -> chain name]} {
         dict set chain_of $name $chain
+        dict lappend chain_rows $chain [lrange [split [string trim $line] " "] 2 end]
     }
 }
 close $channel
@@ -478,6 +482,7 @@ proc scan_hop {spare clock_net {take 1}} {
     return $best
 }
 
+set stitched {}
 foreach gate $gates {
     lassign $gate name function connections
     lassign [dict get $mapped $name] inst type pin_map ties
@@ -526,6 +531,7 @@ foreach gate $gates {
         }
         if {[dict exists $scan_pins SI]} {
             join_net [$next findITerm SI] [[$inst findITerm QN] getNet]
+            lappend stitched [list $name [$inst getName] [$next getName] [$previous getName]]
         }
         lappend report [list scan $name [$previous getName] [$next getName] [um $detour]]
     }
@@ -554,6 +560,32 @@ dict for {net_name -} $new_nets {
         error "metal ECO: new net $net_name has $outputs drivers and $inputs loads"
     }
 }
+
+# CHAIN LISTING
+# The base listing with each new flop in its hop, just before the flop whose
+# scan input it took over, and with the clock columns of that flop. The hop's
+# first flop must be the row before, or the listing is not the base's.
+foreach flop $stitched {
+    lassign $flop name spare next previous
+    set chain [dict get $chain_of $next]
+    set rows [dict get $chain_rows $chain]
+    set index [lsearch -exact -index 0 $rows $next]
+    if {$index < 1 || [lindex $rows $index-1 0] ne $previous} {
+        error "metal ECO: $::env(ECO_SCAN_LISTING) does not give $previous before $next in chain $chain"
+    }
+    set row [list $spare flop {*}[lrange [lindex $rows $index] 2 3]]
+    dict set chain_rows $chain [linsert $rows $index $row]
+    puts "metal ECO: $name ($spare) enters chain $chain at position [expr {$index + 1}], between $previous and $next"
+}
+set channel [open $listing_file w]
+dict for {chain rows} $chain_rows {
+    puts $channel "chain $chain length [llength [lsearch -all -index 1 -exact $rows flop]]"
+    set position 0
+    foreach row $rows {
+        puts $channel [join [list $chain [incr position] {*}$row]]
+    }
+}
+close $channel
 
 # The base's cells are all where they were: the change adds, removes, moves
 # and resizes none.

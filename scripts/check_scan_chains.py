@@ -59,7 +59,8 @@ def check_chains(design, judge, generated=None, pins=None, listing=None, used_sp
     """Trace every chain and judge it. The stitch rules that need the clocks
     (generated), the scan pin table (pins) or the listing run only when given.
     Spare cells are a class of their own: off the chains, with their inputs
-    tied, unless listed as used."""
+    tied, unless listed as used. A used spare flop on a chain counts as a scan
+    flop."""
     nets = design["nets"]
     masters = {name: master for name, master, *_ in design["components"]}
     net_of = {(part, pin): net for net, ends in nets.items() for part, pin in ends}
@@ -138,8 +139,12 @@ def check_chains(design, judge, generated=None, pins=None, listing=None, used_sp
           if faults else f"{SCAN_CHAINS} chains from scan_in to scan_out")
 
     spares = {name for name in masters if SPARE.match(unescaped(name))}
+    spares_on_chains = set().union(*chains) & spares
+    used_on_chains = {name for name in spares_on_chains
+                      if unescaped(name) in used_spares and masters[name].startswith("SDF")}
     scan_flops = {name for name, master in masters.items() if name not in spares
                   and (master.startswith("SDF") or (master.startswith("DFFASRHQN") and name + MUX_SUFFIX in masters))}
+    scan_flops |= used_on_chains
     lengths = [sum(1 for part in chain if part in scan_flops) for chain in chains]
     chained = set().union(*chains) & scan_flops
     twice = sum(lengths) - len(chained)
@@ -153,9 +158,11 @@ def check_chains(design, judge, generated=None, pins=None, listing=None, used_sp
     # SPARE CELLS
     # A spare flop or clock gate stays off the chains with every input on its
     # island's tie-low net. One that an ECO used may take a clock on CLK and
-    # data on D (a flop) or ENA (a gate), but still neither shifts nor tests.
-    spare_clocked = sorted(name for name in spares if masters[name].startswith(tuple(SPARE_TIED_PINS)))
-    stitched = sorted(set().union(*chains) & spares)
+    # data on D (a flop) or ENA (a gate). A used flop that the ECO put into a
+    # chain hop is held to the rules of the scan flops instead.
+    spare_clocked = sorted(name for name in spares
+                           if masters[name].startswith(tuple(SPARE_TIED_PINS)) and name not in used_on_chains)
+    stitched = sorted(spares_on_chains - used_on_chains)
     untied = []
     for name in spare_clocked:
         low = f"spare_i{SPARE.match(unescaped(name)).group(1)}_lo"
@@ -175,7 +182,8 @@ def check_chains(design, judge, generated=None, pins=None, listing=None, used_sp
         detail = untied[0] + (f" and {len(untied) - 1} more" if len(untied) > 1 else "")
     else:
         detail = (f"{flops} spare flops and {len(spare_clocked) - flops} spare clock gates off the chains and tied"
-                  + (f", {len(used_spares)} listed as used" if used_spares else ""))
+                  + (f", {len(used_spares)} listed as used" if used_spares else "")
+                  + (f", {len(used_on_chains)} used flops on a chain" if used_on_chains else ""))
     judge("spare flops", not stitched and not untied, detail)
 
     # The shift simulation counts one inversion a flop, so buffers and

@@ -48,14 +48,21 @@ def check_ends(path):
         raise Failed(", ".join(wrong) or f"{path} lists flops for {len(ends)} chains")
 
 
-def count_scan_flops(path):
-    # A flop with asynchronous set or reset shifts through a multiplexer.
-    # Spare flops stay off the chains and are not counted.
+def listed_flops(path):
+    with open(path) as handle:
+        return {words[2].replace("\\", "") for words in map(str.split, handle)
+                if len(words) >= 4 and words[0] != "chain" and words[3] == "flop"}
+
+
+def count_scan_flops(path, listed):
+    # A flop with asynchronous set or reset shifts through a multiplexer. A
+    # spare flop counts only where an ECO put it on a chain, which the
+    # listing then gives.
     count = 0
     with open(path) as handle:
         for line in handle:
             match = re.match(r"^\s*(SDF|DFFASRHQN)\w*_ASAP7_75t_\w+\s+\\?(\S+)", line)
-            if match and not match.group(2).startswith("spare_"):
+            if match and (not match.group(2).startswith("spare_") or match.group(2) in listed):
                 count += 1
     return count
 
@@ -100,7 +107,7 @@ def main():
     try:
         lengths = read_lengths(args.chains)
         check_ends(args.chains)
-        flops = count_scan_flops(args.netlist)
+        flops = count_scan_flops(args.netlist, listed_flops(args.chains))
         if flops != sum(lengths):
             raise Failed(f"the netlist has {flops} scan flops and the chains {sum(lengths)}")
         if max(lengths) - min(lengths) > 1:

@@ -125,9 +125,12 @@ def chain_listing(fault=None):
             elements[0] = ("head", "flop", "fe_clk", "fe_clk")
         if fault == "half_tail" and chain == 2:
             elements[-1] = ("tail", "flop", "core_clk", "half_clk")
+        if fault in ("trial", "unknown_spare") and chain == 3:
+            spare = "spare_i000_sdfh_0" if fault == "trial" else "spare_i000_sdfh_2"
+            elements.insert(1, (spare, "flop", "core_clk", "core_clk"))
         lines.append(f"chain {chain} length {sum(1 for element in elements if element[1] == 'flop')}")
         for position, (name, kind, domain, clock) in enumerate(elements, 1):
-            words = [str(chain), str(position), f"c{chain}_{name}", kind, domain]
+            words = [str(chain), str(position), name if name.startswith("spare_") else f"c{chain}_{name}", kind, domain]
             if fault != "no_clock":
                 words.append(clock)
             lines.append(" ".join(words))
@@ -136,8 +139,10 @@ def chain_listing(fault=None):
 
 class CheckChainEnds(unittest.TestCase):
     def run_check(self, fault):
+        # The netlist holds the listing's base flops and two spare flops, of
+        # which only a listed one is on a chain
         listing = chain_listing(fault)
-        flops = sum(1 for line in listing.splitlines() if line.split()[3:4] == ["flop"])
+        flops = sum(1 for line in listing.splitlines() if line.split()[3:4] == ["flop"] and "spare_" not in line)
         with tempfile.TemporaryDirectory() as folder:
             chains = os.path.join(folder, "4_place_scan_chains.txt")
             with open(chains, "w") as handle:
@@ -145,6 +150,7 @@ class CheckChainEnds(unittest.TestCase):
             netlist = os.path.join(folder, "prs_engine.v")
             with open(netlist, "w") as handle:
                 handle.writelines(f"  SDFHx1_ASAP7_75t_L flop_{index} (.CLK(clk));\n" for index in range(flops))
+                handle.writelines(f"  SDFHx1_ASAP7_75t_L spare_i000_sdfh_{index} (.CLK(clk));\n" for index in range(2))
             return subprocess.run(
                 [sys.executable, os.path.join(ROOT, "scripts", "scan_shift.py"), "--chains", chains,
                  "--netlist", netlist, "--out", folder],
@@ -154,9 +160,15 @@ class CheckChainEnds(unittest.TestCase):
         result = self.run_check(None)
         self.assertEqual(result.returncode, 0, result.stdout)
 
+    def test_trial_spare_on_a_chain_passes(self):
+        result = self.run_check("trial")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("16 chains of 2 to 3 flops, 34 in all", result.stdout)
+
     def test_faults_fail(self):
         expected = {"fe_head": "chain 1 begins on fe_clk", "half_tail": "chain 2 ends on half_clk",
-                    "no_clock": "gives no clock for c0_head"}
+                    "no_clock": "gives no clock for c0_head",
+                    "unknown_spare": "the netlist has 33 scan flops and the chains 34"}
         for fault, message in expected.items():
             result = self.run_check(fault)
             self.assertEqual(result.returncode, 1, f"{fault}\n{result.stdout}")
@@ -209,7 +221,7 @@ class CheckStitchRules(unittest.TestCase):
         self.assertEqual(verdicts.get("chain listing"), "FAIL", result.stdout)
         self.assertIn("such as chain 6", result.stdout)
 
-    def run_spare_case(self, fault=None, used=None):
+    def run_spare_case(self, fault=None, used=None, listing=None, chain_flops=None):
         # The sound design with one island's spare flops and clock gate, tied
         # low, and a fault at most
         with open(os.path.join(STITCH_CASES, "sound.def")) as handle:
@@ -224,6 +236,14 @@ class CheckStitchRules(unittest.TestCase):
         if fault == "scan_enable":
             low["spare_i000_sdfh_1"].remove("SE")
             text = text.replace("- scan_en ( PIN scan_en )", "- scan_en ( PIN scan_en ) ( spare_i000_sdfh_1 SE )")
+        if fault == "trial":
+            # spare_i000_sdfh_0 in the hop from c3_a to c3_b, wired as the ECO mapping does it
+            low["spare_i000_sdfh_0"] = []
+            text = text.replace("- c3_a_qn ( c3_a QN ) ( c3_b SI )", "- c3_a_qn ( c3_a QN ) ( spare_i000_sdfh_0 SI )")
+            text = text.replace("- scan_en ( PIN scan_en )", "- scan_en ( PIN scan_en ) ( spare_i000_sdfh_0 SE )")
+            text = text.replace("- core_clk_leaf ( core_leaf Y )", "- core_clk_leaf ( core_leaf Y ) ( spare_i000_sdfh_0 CLK )")
+            nets.append("    - eco_flag_d ( spare_i000_sdfh_0 D ) + USE SIGNAL ;")
+            nets.append("    - eco_flag_qn ( spare_i000_sdfh_0 QN ) ( c3_b SI ) + USE SIGNAL ;")
         if used:
             low["spare_i000_sdfh_1"] = ["SE", "SI"]
             text = text.replace("- core_clk_leaf ( core_leaf Y )", "- core_clk_leaf ( core_leaf Y ) ( spare_i000_sdfh_1 CLK )")
@@ -239,14 +259,20 @@ class CheckStitchRules(unittest.TestCase):
             design = os.path.join(folder, "spares.def")
             with open(design, "w") as handle:
                 handle.write(text)
+            chains = os.path.join(STITCH_CASES, "sound_chains.txt")
+            if listing is not None:
+                chains = os.path.join(folder, "chains.txt")
+                with open(chains, "w") as handle:
+                    handle.write(listing)
             command = [sys.executable, os.path.join(ROOT, "scripts", "check_scan_chains.py"), "--def", design,
-                       "--sdc", os.path.join(ROOT, "constraints", "func.sdc"), "--chains",
-                       os.path.join(STITCH_CASES, "sound_chains.txt")]
+                       "--sdc", os.path.join(ROOT, "constraints", "func.sdc"), "--chains", chains]
+            if chain_flops is not None:
+                command += ["--chain-flops", str(chain_flops)]
             if used:
-                listing = os.path.join(folder, "used.txt")
-                with open(listing, "w") as handle:
+                used_file = os.path.join(folder, "used.txt")
+                with open(used_file, "w") as handle:
                     handle.write("\n".join(used) + "\n")
-                command += ["--used-spares", listing]
+                command += ["--used-spares", used_file]
             result = subprocess.run(command, capture_output=True, text=True)
         verdicts = {}
         for line in result.stdout.splitlines():
@@ -285,6 +311,44 @@ class CheckStitchRules(unittest.TestCase):
             self.assertEqual(result.returncode, 1, f"{fault}\n{result.stdout}")
             self.assertEqual(verdicts.get("spare flops"), "FAIL", f"{fault}\n{result.stdout}")
             self.assertIn(message, result.stdout, fault)
+
+    def trial_listing(self, after):
+        # The sound listing with spare_i000_sdfh_0 behind the named flop of
+        # chain 3, positions renumbered
+        with open(os.path.join(STITCH_CASES, "sound_chains.txt")) as handle:
+            lines = handle.read().splitlines()
+        start = lines.index("chain 3 length 4")
+        rows = [line.split()[2:] for line in lines[start + 1:start + 5]]
+        rows.insert([row[0] for row in rows].index(after) + 1, ["spare_i000_sdfh_0", "flop", "core_clk", "core_clk"])
+        chain = ["chain 3 length 5"] + [" ".join(["3", str(position), *row]) for position, row in enumerate(rows, 1)]
+        return "\n".join(lines[:start] + chain + lines[start + 5:]) + "\n"
+
+    def test_trial_flop_in_a_hop_passes(self):
+        result, verdicts = self.run_spare_case("trial", used=["spare_i000_sdfh_0", "spare_i000_sdfh_1"],
+                                               listing=self.trial_listing("c3_a"), chain_flops=66)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertEqual({judge: verdicts.get(judge) for judge in STITCH_JUDGES + ("spare flops",)},
+                         {judge: "PASS" for judge in STITCH_JUDGES + ("spare flops",)}, result.stdout)
+        self.assertIn("16 chains of 4 to 5 flops, 66 in all against 66", result.stdout)
+        self.assertIn("1 spare flops and 1 spare clock gates off the chains and tied, 2 listed as used, "
+                      "1 used flops on a chain", result.stdout)
+
+    def test_trial_faults_fail(self):
+        used = ["spare_i000_sdfh_0", "spare_i000_sdfh_1"]
+        expected = {
+            "base listing": (dict(used=used, chain_flops=66), "chain listing", "such as chain 3"),
+            "other hop": (dict(used=used, listing=self.trial_listing("c3_b"), chain_flops=66),
+                          "chain listing", "such as chain 3"),
+            "not listed as used": (dict(used=["spare_i000_sdfh_1"], listing=self.trial_listing("c3_a")),
+                                   "spare flops", "spare spare_i000_sdfh_0 is on a chain"),
+            "base count": (dict(used=used, listing=self.trial_listing("c3_a"), chain_flops=65),
+                           "chain balance", "66 in all against 65"),
+        }
+        for case, (options, judge, message) in expected.items():
+            result, verdicts = self.run_spare_case("trial", **options)
+            self.assertEqual(result.returncode, 1, f"{case}\n{result.stdout}")
+            self.assertEqual(verdicts.get(judge), "FAIL", f"{case}\n{result.stdout}")
+            self.assertIn(message, result.stdout, case)
 
     def test_constraints_without_generated_clocks_fail(self):
         with tempfile.TemporaryDirectory() as folder:
