@@ -14,11 +14,12 @@ laypnr -threads "$THREADS" -no_splash -exit "$work/write_netlist.tcl" > "$work/w
 python3 scripts/cell_models.py --out "$work/cells"
 
 # WINDOWS
-# A run of the workload on the RTL gives the times of the two windows. Its
-# exit is not judged here, only its FIGURE lines and verdict, which the judge
-# reads from its log.
+# A run of the workload on the RTL, at the grade's core period, gives the
+# times of the two windows. Its exit is not judged here, only its FIGURE lines
+# and verdict, which the judge reads from its log.
 { echo tb/prs_engine_tb.sv; ls tb/macros/*.sv; cat "$work/cells/cells.f"; printf '%s\n' $RTL_FILES; } > "$work/rtl.f"
 poppy sim -f "$work/rtl.f" --timescale 1ns/1ps --top prs_engine_tb --threads "$THREADS" --seed 1 +test=workload \
+    "+period_ns=$CORE_PERIOD_NS" \
     > "$work/rtl.log" 2>&1 || true
 window() {
     grep -m1 "^FIGURE $1 " "$work/rtl.log" | awk '{ printf "%d", $3 * 1000 + 0.5 }' || true
@@ -46,7 +47,7 @@ record_window() {
     local name=$1 from=$2 to=$3 threads=$4
     poppy sim -f "$work/netlist.f" --timescale 1ns/1ps --top prs_engine_tb --top scan_out_hold -nospecify \
         --threads "$threads" --seed 1 \
-        +test=workload --activity "$work/$name.saif" --activity-scope prs_engine_tb.dut \
+        +test=workload "+period_ns=$CORE_PERIOD_NS" --activity "$work/$name.saif" --activity-scope prs_engine_tb.dut \
         --activity-from "$from" -timeout "$to" --status "$work/$name.status" --status-ended > "$work/$name.log" 2>&1 || true
     python3 scripts/pin_activity.py --saif "$work/$name.saif" --netlist "$work/layout.v" --scope prs_engine_tb/dut \
         --out "$work/${name}_pins.saif" >> "$work/$name.log" 2>&1 || true
