@@ -675,3 +675,13 @@ eco-trial-drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_window_nets.py --def $(ECO_BUILD)/final.def \
 	    --changed $(ECO_BUILD)/changed_nets.txt --windows build/signoff/eco_trial$(GRADE_SUFFIX)/drc \
 	    --out $(ECO_BUILD)/reports/drc_window_nets.txt
+
+# Further draws of the trial's DRC, seeds 1 to 10 each into a folder of its
+# own, until the trial's sign-off and the seeds have judged every window that
+# holds a changed net. A draw took 37 minutes at -j 4, so the draws run after
+# make signoff, beside the release run.
+.PHONY: eco-trial-drc-seeds
+eco-trial-drc-seeds:
+	SIGNOFF="$(SIGNOFF)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
+	    bash scripts/drc_seed_draws.sh signoff/eco_trial$(GRADE_SUFFIX).toml build/signoff/eco_trial$(GRADE_SUFFIX) \
+	    $(ECO_BUILD) 2>&1 | tee build/signoff_eco_trial$(GRADE_SUFFIX)_drc_seeds.log

@@ -821,21 +821,27 @@ base's ``build/flow/final.def``: the ports, the base layers, the placement,
 the pins, their order and the outline must stay as they are. No layer is held
 under the others, since the change may reroute on every metal and via layer.
 
-The DRC of a sign-off runs the deck on a draw of the die's 10 um windows
-only (107 of the 532), so a changed net can lie wholly outside it. We
-therefore draw again with ``make eco-trial-drc-seeds``. Each seed from 1 to
-10 is a DRC-only run into ``build/signoff/eco_trial_drc_seed_N`` (the grade's
-suffix follows ``eco_trial``), and the loop stops as soon as the base
-sign-off and the seeds so far have judged every window that holds wiring or
-a pin of a changed net. The windows are counted in columns and rows from the
-die's lower left corner, and a judged window is placed on that grid from the
-metal of its clipped GDS. ``reports/drc_seeds.txt`` gives each draw's DRC
-verdict, its items and its windows, and then the windows and the nets that
-no draw judged. The target fails when a draw's DRC does not pass, when a
-draw's report or window files are missing or were made from another DEF or
-GDS, and when a window of a changed net is left unjudged after the last
-seed. Because the seeds are separate runs, each one repeats the comparison
-of the GDS with the database.
+The DRC of a sign-off runs the deck on a draw of the die's windows only (107
+of the 532), so a changed net can lie wholly outside it. We therefore draw
+again with ``make eco-trial-drc-seeds``. Each seed from 1 to 10 is a DRC-only
+run into ``build/signoff/eco_trial_drc_seed_N`` (the grade's suffix follows
+``eco_trial``), and the loop stops as soon as the base sign-off and the seeds
+so far have judged every window that holds wiring or a pin of a changed net.
+
+The die is cut into equal windows of at most 10 um a side, counted in columns
+and rows from its lower left corner. On prs_engine these are 28 by 19 windows
+of 9.92 by 9.75 um, not a grid of 10 um. Each judged window is placed on that
+grid from the metal of its clipped GDS, which reaches about 0.6 um past the
+window and further where a wide shape crosses its edge.
+
+``reports/drc_seeds.txt`` gives each draw's DRC verdict, its items and its
+windows, and then the windows and the nets that no draw judged. The target
+fails when a draw's DRC does not pass, when a draw's report or window files
+are missing or were made from another DEF or GDS, and when a window of a
+changed net is left unjudged after the last seed. On the trial a draw took
+37 minutes at ``-j 4`` (4 of them in the comparison of the GDS with the
+database, which each seed repeats, and 31 in the deck) and left 1.6 GB in
+its folder.
 
 What the trial showed
 ~~~~~~~~~~~~~~~~~~~~~

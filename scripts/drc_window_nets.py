@@ -36,7 +36,10 @@ def window_boxes(folder):
     boxes = []
     for path in paths:
         layout = db.Layout()
-        layout.read(path)
+        try:
+            layout.read(path)
+        except RuntimeError as error:
+            raise Failed(f"{path} cannot be read ({str(error).splitlines()[0]})")
         tops = layout.top_cells()
         if len(tops) != 1:
             raise Failed(f"{path} has {len(tops)} top cells")
