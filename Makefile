@@ -503,7 +503,10 @@ setting = $(or $(lastword $(shell sed -n -E 's/^set $(1) +([0-9.]+).*/\1/p' flow
 # its design.json names the copies. Synthesis of the copies is the reference of
 # the change, compared register by register with the base netlist.
 ECO_BUILD ?= build/eco_trial$(GRADE_SUFFIX)
-ECO_CHANGE ?= eco/trial
+# The RTL patch is one for every grade. Its gate-level form names cells of the
+# grade's own netlist, so each grade has a change file of its own.
+ECO_PATCH ?= eco/trial/rtl.patch
+ECO_CHANGE ?= eco/trial$(GRADE_SUFFIX)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
@@ -515,12 +518,12 @@ $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; sha256sum $(sort $(INPUTS_$*)) | sha256sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-INPUTS_eco_rtl = $(GRADE_DESIGN_JSON) $(wildcard rtl/*) $(ECO_CHANGE)/rtl.patch
+INPUTS_eco_rtl = $(GRADE_DESIGN_JSON) $(wildcard rtl/*) $(ECO_PATCH)
 eco-trial-rtl: $(ECO_BUILD)/rtl.done
 $(ECO_BUILD)/rtl.done: $(ECO_STAMPS)/eco_rtl.sum
 	rm -rf $(ECO_BUILD)/rtl $@
 	cp -r rtl $(ECO_BUILD)/rtl
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_CHANGE)/rtl.patch
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["files"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 	    d["inc"] = [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in d["inc"] or []]; \
