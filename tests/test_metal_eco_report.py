@@ -9,9 +9,10 @@ SCRIPT = os.path.join(ROOT, "flow", "metal_eco_report.py")
 CASES = os.path.join(ROOT, "tests", "cases", "metal_eco_report")
 
 
-def run(case, folder):
+def run(case, folder, setup_floor=30.0, hold_floor=7.5):
     out = os.path.join(folder, "eco_trial.txt")
     result = subprocess.run([sys.executable, SCRIPT, "--eco", os.path.join(CASES, case), "--base", "base.def",
+                             "--setup-floor", str(setup_floor), "--hold-floor", str(hold_floor),
                              "--out", out], capture_output=True, text=True, timeout=60)
     report = open(out).read() if os.path.exists(out) else ""
     return result, report
@@ -35,6 +36,15 @@ class MetalEcoReport(unittest.TestCase):
             self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
             self.assertIn("  func   FF     hold        6.9 ps, floor 7.5 ps: FAIL", report)
             self.assertIn("hold in func mode at FF is 6.9 ps, under 7.5 ps", report)
+
+    def test_grade_floor_is_the_argument(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result, report = run("good", folder, setup_floor=0.0)
+            self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+            self.assertIn("  func   SS     setup      36.9 ps, floor 0.0 ps: pass", report)
+            result, report = run("good", folder, setup_floor=40.0)
+            self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+            self.assertIn("  func   SS     setup      36.9 ps, floor 40.0 ps: FAIL", report)
 
     def test_missing_timing_fails(self):
         with tempfile.TemporaryDirectory() as folder:
