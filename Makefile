@@ -452,7 +452,7 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
 SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed eco-trial-chains \
-    eco-trial-scan-shift checks breakdown ir-estimate scan-shift equivalence-routed handoff
+    eco-trial-scan-shift checks breakdown ir-estimate timing-table scan-shift equivalence-routed handoff
 
 # The sign-off run goes side by side with the project's checks, which take
 # about 40 minutes one after the other, each step with a log of its own. The
