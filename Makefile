@@ -116,7 +116,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 # LAYOUT STAGES
 LAYOUT_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/spare_cells.tcl flow/spares.json flow/open.tcl $(SDC_INPUTS) $(PLATFORM_FILES)
 INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
-INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
+INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/frozen_pins.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
 INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl flow/ir_drop.tcl $(BUILD)/2_floorplan.odb
 INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_insert.tcl flow/report.tcl flow/checks.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
 INPUTS_route_trial = $(LAYOUT_SCRIPTS) flow/route_trial.tcl flow/report.tcl $(BUILD)/4_place.odb
@@ -147,7 +147,7 @@ $(foreach stage,tech synth setup floorplan power_grid place route_trial,$(eval $
 # CHECKS
 check-floorplan: $(BUILD)/4_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl \
-	    --lefs $(PLATFORM_LEFS) --sdc $(SDC_FILE)
+	    --lefs $(PLATFORM_LEFS) --sdc $(SDC_FILE) --pins flow/frozen_pins.tcl
 
 # The chains are stitched after placement and reordered after the clock tree.
 # The routed DEF must keep the order of the second listing.

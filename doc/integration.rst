@@ -13,6 +13,57 @@ The figures below are those of release 1.2. They come from run signoff-r7, a
 ``make signoff RECORD=1`` from a clean checkout of commit 36d137e, whose
 hand-off step wrote the files named here (``runs/signoff_r7.rst``).
 
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL, outline, pins, metal
+stack, modes, scan chains, spare cells and testbench. ``GRADE`` selects one
+for make (``make signoff GRADE=1500``), and without it every target builds
+the 1.35 GHz grade. Each grade is synthesized, laid out and signed off on its
+own, so the two netlists and layouts differ and a view of one grade never
+serves the other. The manifest names the grade in its first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.35 GHz grade (``GRADE=1350``)
+     - 1.5 GHz grade (``GRADE=1500``)
+   * - ``core_clk`` period at SS, setup uncertainty
+     - 740 ps, 22.2 ps
+     - 666 ps, 19.98 ps
+   * - ``half_clk`` and ``rpt_clk`` period, setup uncertainty
+     - 1,480 ps, 44.4 ps
+     - 1,332 ps, 39.96 ps
+   * - ``fe_clk``, ingress budgets, report link outside delay
+     - 4.069 ns, 1.83 ns, 0.74 ns
+     - the same
+   * - crossings' and resets' setup bound, scan ports' functional budget
+     - 740 ps, 370 ps
+     - 666 ps, 333 ps
+   * - M5 straps (M6 and M7 straps, supply pins)
+     - 0.792 um at 5.12 um a pair
+     - 0.984 um at 5.12 um a pair (the same)
+   * - SRAM power for IR (256x128, 256x64, FIFO)
+     - 3.0, 2.0, 1.0 mW
+     - 3.34, 2.23, 1.0 mW
+   * - build folder, views
+     - ``build/flow/``, ``build/flow/handoff/``
+     - ``build/flow_1500/``, ``build/flow_1500/handoff/``
+   * - sign-off configuration, limits
+     - ``signoff/prs_engine.toml``, ``prs_engine.limits.toml``
+     - ``signoff/prs_engine_1500.toml``, ``prs_engine_1500.limits.toml``
+   * - metal-only trial: change file, sign-off, setup floor at SS
+     - ``eco/trial/change.eco``, ``signoff/eco_trial.toml``, +30 ps
+     - ``eco/trial_1500/change.eco``, ``signoff/eco_trial_1500.toml``, 0 ps
+
+The report link keeps 0.74 ns outside the block in both grades, because the
+DSP subsystem lies across the modem and that delay is mostly wire. At the
+1.5 GHz grade this is 55.6% of the half-rate period. The core period is
+written once, in ``constraints/grades.tcl``, and the constraints compute every
+figure that follows it. The chip should take the grade's own constraints
+from its hand-off folder.
+
 Views
 -----
 
@@ -92,6 +143,14 @@ south-west corner.
 The FIFO macro stands against the west core edge at mid-height, beside the
 ingress pins, and the south pins lie west of the profile banks along the
 south-east.
+
+Both grades have exactly these pins. The 1.35 GHz grade's pin placer and
+scan stitch put them there from its own netlist. The 1.5 GHz grade's netlist
+would lead the placer elsewhere (160 of 172 pins moved in run grade-1500-r2),
+so its floorplan places each pin from ``flow/frozen_pins.tcl``, which
+``scripts/frozen_pins.py`` wrote from the routed DEF of release 1.2, and its
+scan stitch leaves the scan pins there. ``make check-floorplan`` holds every
+grade's placed DEF to that file.
 
 Supplies
 --------

@@ -162,7 +162,13 @@ set south_pins [get_ports {core_clk fe_clk core_rst_n fe_rst_n scan_*}]
 set_io_pin_constraint -pin_names $ingress_pins -region left:*
 set_io_pin_constraint -pin_names $report_pins -region right:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
+# A grade with a netlist of its own would get pins of its own from the
+# placer, so it places every pin where RTL freeze put it.
+if {$frozen_pins ne ""} {
+    source $frozen_pins
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
+}
 
 # SCAN FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl

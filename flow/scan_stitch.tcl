@@ -382,7 +382,7 @@ foreach net [lsort -unique $freed_nets] {
 # SCAN PINS
 # The floorplan placed the scan pins before the chains existed. Each now goes to
 # the south edge below its chain's end, off the stretch of the macros that are
-# flush with that edge, channels included.
+# flush with that edge, channels included, unless the pins are frozen.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -409,7 +409,9 @@ foreach segments $chains {
                 set x [expr {$x == $closed_from ? $closed_to : $closed_from}]
             }
         }
-        place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary -placed_status
+        if {$frozen_pins eq ""} {
+            place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary -placed_status
+        }
         set box [[$block findBTerm $port] getBBox]
         set wire [expr {$wire + abs(0.5 * ([$box xMin] + [$box xMax]) / $dbu - [lindex $flop 1]) + [lindex $flop 2]}]
     }

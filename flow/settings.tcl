@@ -46,6 +46,8 @@ set macro_halo 1.0
 set pin_clearance 2.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The 1.35 GHz grade's placer puts the pins where RTL freeze has them.
+set frozen_pins ""
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -103,6 +103,22 @@ def read_def(path):
     return design
 
 
+def read_frozen_pins(path):
+    pins = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            match = re.match(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{\S+ \S+\} -placed_status$",
+                             line.strip())
+            if not match:
+                raise Failed(f"{path}: unread line {line.strip()!r}")
+            pins[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    if not pins:
+        raise Failed(f"{path} places no pin")
+    return pins
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -237,6 +253,20 @@ def check(args):
     judge("pin sides", design["pins"] and not wrong, wrong[0] + (f" and {len(wrong) - 1} more" if len(wrong) > 1 else "")
           if wrong else f"{len(design['pins'])} ports on their edges, supplies at the M7 strap ends")
 
+    # PINS OF RTL FREEZE
+    if args.pins:
+        frozen = read_frozen_pins(args.pins)
+        moved = []
+        for name, (layer, x, y) in sorted(frozen.items()):
+            shapes = design["pins"].get(name, [])
+            if len(shapes) != 1 or shapes[0][0] != layer or abs(shapes[0][1] - x) > 0.0005 or abs(shapes[0][2] - y) > 0.0005:
+                found = ", ".join(f"{shape[0]} ({shape[1]:.3f}, {shape[2]:.3f})" for shape in shapes) or "no pin"
+                moved.append(f"{name} at {found}, not {layer} ({x:.3f}, {y:.3f})")
+        extra = sorted(set(design["pins"]) - set(frozen) - {"VDD", "VSS"})
+        moved += [f"{name} is a pin that RTL freeze did not have" for name in extra]
+        judge("frozen pins", not moved, moved[0] + (f" and {len(moved) - 1} more" if len(moved) > 1 else "")
+              if moved else f"{len(frozen)} signal pins where {args.pins} puts them")
+
     # ROUTING LAYERS
     stack = [f"M{n}" for n in range(1, 8)]
     judge("technology", routing == stack, f"routing layers {' '.join(routing)}")
@@ -278,6 +308,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--lefs", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--sdc", help="functional constraints, which add the chain rules that need the clocks")
+    parser.add_argument("--pins", help="place_pin commands of the pins of RTL freeze, held against the DEF")
     args = parser.parse_args()
     try:
         passed = check(args)

@@ -26,6 +26,22 @@ class CheckFloorplan(unittest.TestCase):
             self.assertIn(line, result.stdout)
         self.assertIn("PASS  upper layers", result.stdout)
 
+    def test_frozen_pins(self):
+        def judge(pins):
+            return subprocess.run(
+                [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+                 "--def", os.path.join(CASE, "placed.def"), "--netlist", os.path.join(CASE, "synth.v"),
+                 "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+                 "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS],
+                 "--pins", os.path.join(ROOT, "tests", "cases", "frozen_pins", pins)],
+                capture_output=True, text=True)
+        self.assertIn("PASS  frozen pins: 2 signal pins where", judge("same.tcl").stdout)
+        self.assertIn("FAIL  frozen pins: core_clk at M5 (50.000, 0.042), not M5 (28.428, 0.042)\n",
+                      judge("moved.tcl").stdout)
+        result = judge("unread.tcl")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("unread line", result.stdout + result.stderr)
+
     def test_asynchronous_flop_without_multiplexer_fails(self):
         case = os.path.join(ROOT, "tests", "cases", "floorplan_async")
         result = subprocess.run(
