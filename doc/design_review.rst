@@ -352,3 +352,82 @@ eco-trial-r1.
      - the base's detailed route, which reaches every spare input pin
        through its tie net; the trial's route (no router violation, runs
        eco-trial-r0 and eco-trial-r1)
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for a 1.5 GHz speed grade of the same block was read against the
+requirements, the as-built release 1.2 (constraints, sign-off
+configurations, flow settings, the metal-only ECO stage, the bench and the
+run records) and the sign-off command's notes on timing and closing. The
+grade's figures of each row are in the records of runs grade-1500-r1,
+grade-1500-r2, signoff-1500-r1 and eco-trial-1500-r1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The metal-only ECO stage cannot run on a second grade. Its setup
+       floor of +30 ps was a fixed figure of the stage's report, ``make
+       signoff`` ran the 1.35 GHz trial whatever was built, the trial's
+       sign-off configuration included the 740 ps limits and froze against
+       the 1.35 GHz base, and the gate-level change names cells of the
+       1.35 GHz netlist.
+     - high
+     - The trial's floors are settings of each grade (+30 ps for 1350 and
+       0 ps for 1500 at SS, +7.5 ps of hold for both). The build folder,
+       change file (``eco/trial_1500/change.eco``, derived again for the
+       grade's netlist from the same RTL patch), sign-off configuration
+       (``signoff/eco_trial_1500.toml``, with the grade's limits and frozen
+       against the grade's final DEF) and sign-off folder follow ``GRADE``.
+     - the grade's trial sign-off and behaviour run (run eco-trial-1500-r1)
+   * - C2
+     - A report link budget of 50% at the grade would hand the chip's wire
+       delay to the block, and hides a path that was already long:
+       ``rpt_ready`` into the configuration unit in the west had +124.9 ps
+       in 1.2, about -19 ps at 1,332 ps with 0.74 ns outside.
+     - high
+     - The grade keeps 0.74 ns outside the block on ``rpt_*``. The timing
+       table of each stage gives the report link's worst paths with their
+       buffers and net length, so the unit's placement against the east
+       pins is judged from the grade's own figures.
+     - sign-off's port slack for ``rpt_*`` at the grade; the report link
+       rows of ``make timing-table`` (runs grade-1500-r1 and
+       signoff-1500-r1)
+   * - C3
+     - Locked uncertainties rounded to the nearest would fail an SDC that
+       computes 3% exactly, and fe_clk's 3% (122.07 ps) would fall under
+       its locked 122.1 ps.
+     - medium
+     - The SDC computes 3% of the core and half-rate periods and rounds up
+       to 0.01 ps. fe_clk keeps its 122.1 ps. CI runs the grade's early
+       sign-off on its placed database.
+     - ``tests/test_grade_sdc.py`` (both grades, a crossing bound left at
+       740 ps and an uncertainty rounded down fail); ``make ci-early
+       GRADE=1500``
+   * - C4
+     - The bench's shortest core reset is 44 core cycles, which at 666 ps
+       is 29.3 ns, under the interface's 8 fe_clk cycles (32.6 ns).
+     - medium
+     - The bench runs at 666 ps as it stands first. Its reset cases all
+       passed there, so the bench was not changed.
+     - sign-off's bench at the grade's period (run grade-1500-r1: 15 of 15
+       runs passed, the short reset case among them)
+   * - C5
+     - IR drop is near its limit before closure starts: 1.2 dropped 18.3 mV
+       of the 21 mV allowed, about 20.3 mV (2.9%) at 666 ps, and a grid
+       change after closure would undo it and move the spare islands.
+     - medium
+     - The IR estimate at the grade's floorplan came first, with the
+       grade's SRAM powers and the 1.35 GHz cell power scaled to 666 ps. It
+       read 18.5 mV on the 1.35 GHz grid, and the grade's M5 straps were
+       widened to 0.984 um before any closure work (17.1 mV). The spare
+       lattice follows the new gaps.
+     - the placed estimate in runs grade-1500-r1 and grade-1500-r2;
+       sign-off's ir on the routed grade (run signoff-1500-r1)
