@@ -150,10 +150,34 @@ proc resolved {command side budget arrival port} {
     return [format %.3f [expr {$budget - $time - $credit}]]
 }
 
+# The stand-alone constraints hold the build's grade. The grade table comes in
+# from its file, and the block that reads GRADE from the environment goes, so
+# that the file needs neither the project's folders nor its environment.
 set output {}
 set done {}
+set skipping 0
 foreach line [split $text "\n"] {
+    if {$skipping} {
+        set skipping [expr {$line ne "\}"}]
+        continue
+    }
     if {[regexp {^\s*source\s+/} $line]} {
+        continue
+    }
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+        set source [open $included]
+        foreach included_line [split [string trimright [read $source]] "\n"] {
+            lappend output $included_line
+        }
+        close $source
+        continue
+    }
+    if {[regexp {^\s*set\s+grade\s+\S+\s*$} $line]} {
+        lappend output "set grade $::env(GRADE)"
+        continue
+    }
+    if {[regexp {^if \{\[info exists ::env\(GRADE\)\]\} \{$} $line]} {
+        set skipping 1
         continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
@@ -168,7 +192,8 @@ foreach line [split $text "\n"] {
         set arrival [dict get $edges $variable]
         set ports {}
         foreach port [uplevel #0 [list subst $objects]] {
-            dict lappend ports [resolved $command $side $budget $arrival $port] [get_full_name $port]
+            dict lappend ports [resolved $command $side [uplevel #0 [list subst $budget]] $arrival $port] \
+                [get_full_name $port]
         }
         set head "$indent$command -clock [dict get $arrival clock] $side"
         if {[dict size $ports] == 1} {

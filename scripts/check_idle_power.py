@@ -8,6 +8,11 @@ import sys
 from figures import DEFAULT, Failed, record, report
 
 WINDOWS = {"full": ("full_start_ns", "full_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+# The front-end crossings can resolve on another edge in the netlist run than
+# in the RTL run where the two clocks' edges come close, as at 666 ps, so a
+# mark may move by a few cycles. A move of up to 1% of its window's length is
+# taken and reported, since the window then overlaps its neighbour by that much.
+MARK_SHARE = 0.01
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 NUMBER = r"([-+0-9.eE]+)"
 
@@ -93,12 +98,17 @@ def check(args):
         how, when = ended.get(window, ("no end", 0.0))
         log = read(os.path.join(work, f"{window}.log"))
         printed = figures_of(log)
-        moved = [name for name, value in printed.items() if name in marks and abs(value - marks[name]) > 0.001]
+        allowed = MARK_SHARE * (marks[end] - marks[start])
+        shifts = {name: value - marks[name] for name, value in printed.items()
+                  if name in marks and abs(value - marks[name]) > 0.001}
+        moved = [name for name, shift in shifts.items() if abs(shift) > allowed]
         stopped = how == "timeout" and abs(when - marks[end]) <= 0.001
         failure = re.search(r"^BENCH FAIL.*$", log, re.M)
         judge(f"{window} window", stopped and start in printed and not moved,
               f"{marks[start]:.3f} to {marks[end]:.3f} ns, the netlist run ended by {how} at {when:.3f} ns"
-              + (f", with {', '.join(moved)} away from the RTL run" if moved else "")
+              + (f", with {', '.join(moved)} away from the RTL run by more than {allowed:.1f} ns" if moved else "")
+              + "".join(f", {name} {shift:+.3f} ns from the RTL run" for name, shift in shifts.items()
+                        if name not in moved)
               + ("" if start in printed else f", without its {start} mark")
               + (f" ({failure.group(0)})" if failure and not stopped else ""))
         if not stopped:

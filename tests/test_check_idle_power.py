@@ -38,6 +38,27 @@ class CheckIdlePower(unittest.TestCase):
             self.assertEqual(result.returncode, 1)
             self.assertIn("FAIL  idle window: 108007.070 to 112076.707 ns, the netlist run ended by finish", result.stdout)
 
+    def test_moved_mark(self):
+        # The idle window of the case is 4,069.6 ns long, so 1% is 40.7 ns.
+        for shift, passed in ((17.316, True), (60.0, False)):
+            with tempfile.TemporaryDirectory() as folder:
+                work = os.path.join(folder, "work")
+                shutil.copytree(CASE, work)
+                path = os.path.join(work, "idle.log")
+                with open(path) as handle:
+                    text = handle.read()
+                with open(path, "w") as handle:
+                    handle.write(text.replace("FIGURE idle_start_ns 108007.070",
+                                              f"FIGURE idle_start_ns {108007.070 + shift:.3f}"))
+                result = run(work, os.path.join(folder, "figures.json"))
+                if passed:
+                    self.assertIn(f"PASS  idle window: 108007.070 to 112076.707 ns, the netlist run ended by timeout "
+                                  f"at 112076.707 ns, idle_start_ns +{shift:.3f} ns from the RTL run", result.stdout)
+                else:
+                    self.assertIn("FAIL  idle window: 108007.070 to 112076.707 ns, the netlist run ended by timeout "
+                                  "at 112076.707 ns, with idle_start_ns away from the RTL run by more than 40.7 ns",
+                                  result.stdout)
+
     def test_missing_power_report_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             work = os.path.join(folder, "work")
