@@ -564,8 +564,8 @@ METAL_ECO := ECO_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(BUILD)/7_eco.odb ECO_BASE_DEF=
 .PHONY: eco-trial eco-trial-map eco-trial-global eco-trial-route eco-trial-timing eco-trial-gds
 
 INPUTS_metal_map = $(LAYOUT_SCRIPTS) flow/metal_eco_map.tcl $(ECO_CHANGE)/change.eco $(BUILD)/final.def $(BUILD)/reports/5_cts_scan_chains.txt
-INPUTS_metal_global = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl $(ECO_BUILD)/1_map.odb $(ECO_BUILD)/changed_nets.txt
-INPUTS_metal_route = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl scripts/check_held_nets.py $(ECO_BUILD)/changed_nets.txt \
+INPUTS_metal_global = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl flow/metal_eco_settings.tcl $(ECO_BUILD)/1_map.odb $(ECO_BUILD)/changed_nets.txt
+INPUTS_metal_route = $(LAYOUT_SCRIPTS) flow/metal_eco_route.tcl flow/metal_eco_settings.tcl scripts/check_held_nets.py $(ECO_BUILD)/changed_nets.txt \
     $(ECO_BUILD)/3_scratch_global.odb $(BUILD)/final.def
 METAL_TIMING_SCRIPTS := $(LAYOUT_SCRIPTS) constraints/shift.sdc flow/metal_eco_timing.tcl flow/extract.tcl
 INPUTS_metal_base_timing = $(METAL_TIMING_SCRIPTS) $(BUILD)/final.def

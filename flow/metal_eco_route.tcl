@@ -4,11 +4,8 @@ set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 
-# The changed nets route on M2 to M5. Above M5 the held nets' V6 cuts stand as
-# close as 0.13 um near x = 75 um, and two trials left the same V6 cut spacing
-# violation there against a held via, which the router cannot move. A changed
-# net runs 40 um at most from its spare.
-set metal_eco_top_layer M5
+# A changed net runs 40 um at most from its spare.
+source $::env(FLOW_DIR)/metal_eco_settings.tcl
 set step $::env(METAL_ECO_STEP)
 set stage_start [clock seconds]
 set record_file $report_dir/metal_eco_$step.txt
