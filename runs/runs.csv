@@ -52,3 +52,9 @@ eco-trial-r1,36d137e,metal-only ECO (trial; sign-off),32.1,0,9.2 (FF),,0,0,,,"in
 signoff-r6,9b5a229,sign-off (whole),40.1,0,9.2 (FF),,0,0,14308,98260,"make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; 1944 spares; 26.850 mW; breakdown and scan-shift failed on counting spares and passed on the same build at dffe6b3; record of release 1.2"
 signoff-r7,36d137e,sign-off (whole),40.1,0,9.2 (FF),,0,0,14308,98260,"make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; base byte for byte as signoff-r6; 1944 spares; 26.850 mW; 9 of 10 project steps (the trial sign-off ran out of memory beside the release run and was run again alone); record of release 1.2"
 release-1.2,36d137e,sign-off (whole; release bars),40.1,0,9.2 (FF),,0,0,14308,98260,"signoff run --release on the layout of signoff-r7; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22 figures equal; 92 min at -j 7"
+grade-1500-r1,b066072,sign-off (slack; electrical; clocks),45.6,0,9.8 (FF),-17.3,0,0,,99187,"first 1.5 GHz layout on the 1.35 GHz settings; bench passes at 666 ps; early sign-off passes; IR estimate 18.5 mV with the grade's powers"
+grade-1500-r2,a95e664,ECO stage,32.7,0,9.7 (FF),,0,0,,100290,"M5 straps 0.984 um for the grade; IR estimate 17.1 mV; first global routes overflowed 99502 tracks, final 0; 160 pins moved"
+grade-1500-r3,0853481,placement,29.3,0,,,,,,94947,"pins of RTL freeze from flow/frozen_pins.tcl; floorplan check 72 of 72"
+signoff-1500-r1,0853481,sign-off (whole),35.1,0,9.7 (FF),,0,0,14469,99114,"make signoff GRADE=1500 RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; IR 2.76%; checks and handoff rerun at bdc6f22 and passed; trial steps failed for want of the change file"
+release-1.3,0853481,sign-off (whole; release bars),35.1,0,9.7 (FF),,0,0,14469,99114,"signoff run --release on the layout of signoff-1500-r1; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22; 76 min at -j 8"
+eco-trial-1500-r1,ecef808,metal-only ECO (trial; stage),15.9,0,9.9 (FF),,0,0,,,"on the base of signoff-1500-r1 in the main checkout; 31 gates and 2 flops; 66 nets rerouted on M2 to M7, 0 router violations; behaviour, chain check and shift pass; sign-off and DRC draws not run"
