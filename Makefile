@@ -210,8 +210,12 @@ ci:
 	grep '^failed' build/ci_verdicts.txt; \
 	test "$$(grep -c '^passed' build/ci_verdicts.txt)" -eq "$$count"
 
+# The metal-only trial's scripts are tested with the trial, outside CI.
+ECO_TESTS := tests/test_check_held_nets.py tests/test_drc_window_cover.py tests/test_drc_window_nets.py \
+    tests/test_metal_eco_report.py
+
 ci-tests: tech
-	python3 -m pytest -q tests/
+	python3 -m pytest -q tests/ $(addprefix --ignore=,$(ECO_TESTS))
 
 ci-bench:
 	$(SIGNOFF) run signoff/prs_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
@@ -222,8 +226,6 @@ ci-flow:
 	$(MAKE) route eco gds
 	$(MAKE) check-route
 	$(MAKE) check-spares
-	$(MAKE) eco-map-bad
-	$(MAKE) eco-trial-global
 
 ci-grade-flow:
 	$(MAKE) place route_trial
@@ -451,16 +453,12 @@ $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.
-SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed eco-trial-chains \
-    eco-trial-scan-shift checks breakdown ir-estimate timing-table scan-shift equivalence-routed handoff
+SIGNOFF_STEPS := signoff-run checks breakdown ir-estimate timing-table scan-shift equivalence-routed handoff
 
 # The sign-off run goes side by side with the project's checks, which take
-# about 40 minutes one after the other, each step with a log of its own. The
-# metal-only trial is routed, signed off and run after the base's sign-off
-# run, so that one sign-off runs at a time. Each make writes its stage stamps
-# through a file of its own first.
-ECO_SIGNOFF_STEPS := signoff-run eco-trial-timing eco-trial-signoff eco-trial-drc-windows eco-trial-test-routed \
-    eco-trial-chains eco-trial-scan-shift
+# about 40 minutes one after the other, each step with a log of its own. Each
+# make writes its stage stamps through a file of its own first.
+ECO_SIGNOFF_STEPS := signoff-run
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff_steps; \
@@ -495,6 +493,10 @@ signoff-run: $(BUILD)/final.gds $(GRADE_DESIGN_JSON)
 	    | tee build/signoff_full$(GRADE_SUFFIX).log
 
 # METAL-ONLY ECO
+# The trial's change files name cells of the netlists of releases 1.2 and 1.3,
+# so its targets are left out of make signoff and CI and run on those layouts,
+# at the commit that the README names.
+
 # A figure of the flow's settings, the grade's own file last
 setting = $(or $(lastword $(shell sed -n -E 's/^set $(1) +([0-9.]+).*/\1/p' flow/settings.tcl $(GRADE_SETTINGS))),$(error flow settings have no $(1)))
 
@@ -512,7 +514,10 @@ ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_NETLIST = $(ECO_BUILD)/synth/$(TOP).v
 ECO_ADDED_REGISTERS ?= 2
-.PHONY: eco-trial-rtl eco-trial-synth
+.PHONY: eco-tests eco-trial-rtl eco-trial-synth
+
+eco-tests:
+	python3 -m pytest -q $(ECO_TESTS)
 
 $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)

@@ -162,8 +162,8 @@ set south_pins [get_ports {core_clk fe_clk core_rst_n fe_rst_n scan_*}]
 set_io_pin_constraint -pin_names $ingress_pins -region left:*
 set_io_pin_constraint -pin_names $report_pins -region right:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-# A grade with a netlist of its own would get pins of its own from the
-# placer, so it places every pin where RTL freeze put it.
+# A new netlist would get pins of its own from the placer, so every pin goes
+# where RTL freeze put it.
 if {$frozen_pins ne ""} {
     source $frozen_pins
 } else {

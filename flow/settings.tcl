@@ -46,8 +46,9 @@ set macro_halo 1.0
 set pin_clearance 2.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-# The 1.35 GHz grade's placer puts the pins where RTL freeze has them.
-set frozen_pins ""
+# The pins of RTL freeze, from release 1.2's layout. A new netlist leaves the
+# pin placer free to move them.
+set frozen_pins $::env(FLOW_DIR)/frozen_pins.tcl
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,7 +1,3 @@
-# FLOORPLAN
-# The pins of RTL freeze, from the 1.35 GHz grade's layout
-set frozen_pins $::env(FLOW_DIR)/frozen_pins.tcl
-
 # METAL-ONLY ECO
 # The grade's release layout aims at +10 ps of setup, and its trial must keep 0.
 set eco_trial_setup_floor 0
