@@ -165,7 +165,7 @@ def main():
     parser.add_argument("--logs", nargs="+", required=True, help="logs of the stages that read the constraints")
     parser.add_argument("--hold", action="store_true", help="judge hold at the fast corner (after the clock tree)")
     parser.add_argument("--routed", action="store_true", help="judge the router's violation count")
-    parser.add_argument("--pending", default="signoff/pending", help="sign-off's list of open items")
+    parser.add_argument("--pending", default="tb/pending", help="sign-off's list of open items")
     parser.add_argument("--name", default="prs_engine", help="the design's name in pending keys")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS", help="sign-off's name of the slow corner")
