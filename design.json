@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/config_registers.sv",
     "rtl/fifo_ram_64x64.sv",
+    "rtl/gold_jump.sv",
     "rtl/gold_sequence.sv",
     "rtl/ifft_lane.sv",
     "rtl/ingress_descrambler.sv",
@@ -83,7 +84,9 @@
       "+test=phase_steps",
       "+test=profile_restart",
       "+test=streams",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=start_prb",
+      "+test=seed_error"
     ],
     "timescale": "1ns/1ps"
   },

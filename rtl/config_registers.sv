@@ -25,6 +25,7 @@ module config_registers
   localparam logic [1:0] REG_LAYOUT    = 2'd0;
   localparam logic [1:0] REG_PROCESS   = 2'd1;
   localparam logic [1:0] REG_RATE_SEED = 2'd2;
+  localparam logic [1:0] REG_START     = 2'd3;
 
   logic [15:0] reports;
   logic [15:0] slips;
@@ -66,7 +67,9 @@ module config_registers
           REG_RATE_SEED: begin
             trp_cfg[t].rate_seed <= write_data;
           end
-          default: ;
+          REG_START: begin
+            trp_cfg[t].start_prb <= write_data[11:0];
+          end
         endcase
       end
     end
@@ -99,7 +102,7 @@ module config_registers
                                     read_trp.seq_id};
         REG_PROCESS:   read_data = {13'd0, read_trp.occasions, read_trp.window_word, read_trp.ingress_shift};
         REG_RATE_SEED: read_data = read_trp.rate_seed;
-        default:       read_data = '0;
+        REG_START:     read_data = {20'd0, read_trp.start_prb};
       endcase
     end else begin
       case (read_addr)

@@ -1,55 +1,75 @@
-// Gold sequence generator, four bits a step, started 1600 steps in.
+// Gold sequence generator, four bits a step, started 1600 steps and a jump in.
 module gold_sequence (
   input  logic        clk,
-  input  logic        load,
   input  logic [30:0] init,
-  input  logic        step,
+  output logic [60:0] init_window,   // x2(1600..1660) for this c_init
+  input  logic        enable,
+  input  logic        load,          // start from the window, else step
+  input  logic [60:0] window,        // init_window, one stage later
+  input  logic [30:0] x1_jump,
+  input  logic [30:0] x2_jump,
   output logic [3:0]  bits
 );
 
   localparam int OFFSET = 1600;
+  localparam int WINDOW = 61;
 
   // ADVANCE BY THE OFFSET
-  // Row i holds the bits of x2(0..30) whose sum is x2(OFFSET + i). x1 always
-  // starts from 1, so its state after the offset is a constant.
-  function automatic logic [30:0][30:0] x2_masks();
-    logic [30:0][30:0] window;
-    logic [30:0]       next;
+  // Row j holds the bits of x2(0..30) whose sum is x2(OFFSET + j). x1 always
+  // starts from 1, so its window after the offset is a constant.
+  function automatic logic [WINDOW-1:0][30:0] x2_masks();
+    logic [WINDOW-1:0][30:0] rows;
+    logic [30:0]             next;
+    rows = '0;
     for (int i = 0; i < 31; i++) begin
-      window[i] = 31'(1) << i;
+      rows[i] = 31'(1) << i;
     end
     for (int n = 0; n < OFFSET; n++) begin
-      next = window[3] ^ window[2] ^ window[1] ^ window[0];
+      next = rows[3] ^ rows[2] ^ rows[1] ^ rows[0];
       for (int i = 0; i < 30; i++) begin
-        window[i] = window[i + 1];
+        rows[i] = rows[i + 1];
       end
-      window[30] = next;
+      rows[30] = next;
     end
-    return window;
+    for (int j = 31; j < WINDOW; j++) begin
+      rows[j] = rows[j - 28] ^ rows[j - 29] ^ rows[j - 30] ^ rows[j - 31];
+    end
+    return rows;
   endfunction
 
-  function automatic logic [30:0] x1_start();
-    logic [30:0] window;
-    logic        next;
-    window = 31'd1;
+  function automatic logic [WINDOW-1:0] x1_window();
+    logic [WINDOW-1:0] values;
+    logic [30:0]       state;
+    state = 31'd1;
     for (int n = 0; n < OFFSET; n++) begin
-      next = window[3] ^ window[0];
-      window = {next, window[30:1]};
+      state = {state[3] ^ state[0], state[30:1]};
     end
-    return window;
+    values = WINDOW'(state);
+    for (int j = 31; j < WINDOW; j++) begin
+      values[j] = values[j - 28] ^ values[j - 31];
+    end
+    return values;
   endfunction
 
-  localparam logic [30:0][30:0] X2_MASKS = x2_masks();
-  localparam logic [30:0]       X1_START = x1_start();
+  localparam logic [WINDOW-1:0][30:0] X2_MASKS  = x2_masks();
+  localparam logic [WINDOW-1:0]       X1_WINDOW = x1_window();
 
-  logic [30:0] x1;
-  logic [30:0] x2;
-  logic [30:0] x2_start;
-  logic [3:0]  x1_next;
-  logic [3:0]  x2_next;
+  logic [30:0]       x1;
+  logic [30:0]       x2;
+  logic [30:0]       x1_start;
+  logic [30:0]       x2_start;
+  logic [3:0]        x1_next;
+  logic [3:0]        x2_next;
 
-  for (genvar i = 0; i < 31; i++) begin : advance
-    assign x2_start[i] = ^(X2_MASKS[i] & init);
+  for (genvar j = 0; j < WINDOW; j++) begin : advance
+    assign init_window[j] = ^(X2_MASKS[j] & init);
+  end
+
+  // JUMP
+  // With z^N mod p = sum a[j] z^j, x(n + N + k) is the sum of a[j] x(n + j + k).
+  for (genvar k = 0; k < 31; k++) begin : jump
+    assign x1_start[k] = ^(x1_jump & X1_WINDOW[k +: 31]);
+    assign x2_start[k] = ^(x2_jump & window[k +: 31]);
   end
 
   // FOUR STEPS
@@ -59,12 +79,9 @@ module gold_sequence (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      x1 <= X1_START;
-      x2 <= x2_start;
-    end else if (step) begin
-      x1 <= {x1_next, x1[30:4]};
-      x2 <= {x2_next, x2[30:4]};
+    if (enable) begin
+      x1 <= load ? x1_start : {x1_next, x1[30:4]};
+      x2 <= load ? x2_start : {x2_next, x2[30:4]};
     end
   end
 

@@ -10,6 +10,8 @@ module ingress_descrambler (
   input  logic [11:0]           seq_id,
   input  logic [1:0]            comb,
   input  logic [3:0]            ingress_shift,
+  input  logic                  jump,
+  input  logic [11:0]           start_prb,
   output logic                  busy,
 
   output logic                  beat_valid,
@@ -22,24 +24,25 @@ module ingress_descrambler (
 
   // A sequence start token carries the slot in bits 7:0, the symbol in 11:8
   // and the comb offset in 15:12. Later stages replace them with partial
-  // results of c_init.
-  logic [5:1]       valid;
-  logic [5:1]       init;
-  logic [5:1]       upper;
+  // results of c_init and then with its x2 window.
+  logic [6:1]       valid;
+  logic [6:1]       init;
+  logic [6:1]       upper;
   logic [4:1][63:0] data;
+  logic [64:0]      stage5_data;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       valid <= '0;
     end else if (accept) begin
-      valid <= {valid[4:1], push_valid};
+      valid <= {valid[5:1], push_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      init <= {init[4:1], push_init};
-      upper <= {upper[4:1], push_upper};
+      init <= {init[5:1], push_init};
+      upper <= {upper[5:1], push_upper};
     end
   end
 
@@ -84,7 +87,23 @@ module ingress_descrambler (
     end
   end
 
+  // SEQUENCE WINDOW
+  // The x2 window of c_init is registered before the Gold registers load from
+  // it, since the masks and the jump together are too deep for one core cycle.
+  // Beats pass the stage as well.
+  logic [60:0] init_window;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stage5_data <= init[4] ? {data[4][34:31], init_window} : {1'b0, data[4]};
+    end
+  end
+
   // DESCRAMBLING
+  logic                  sequence_load;
+  logic                  jump_busy;
+  logic [30:0]           x1_jump;
+  logic [30:0]           x2_jump;
   logic [3:0]            bits;
   logic [1:0][17:0]      plain_i;
   logic [1:0][17:0]      plain_q;
@@ -94,21 +113,40 @@ module ingress_descrambler (
   logic [1:0][17:0]      term_b_q;
   logic [1:0][17:0]      descrambled_i;
   logic [1:0][17:0]      descrambled_q;
-  logic [1:0][17:0]      stage5_i;
-  logic [1:0][17:0]      stage5_q;
-  logic [3:0]            stage5_offset;
+  logic [1:0][17:0]      stage6_i;
+  logic [1:0][17:0]      stage6_q;
+  logic [3:0]            stage6_offset;
 
+  assign sequence_load = accept && valid[5] && init[5];
+
+  gold_jump u_jump (
+    .clk,
+    .core_rst,
+    .start     (jump),
+    .start_prb,
+    .comb,
+    .busy      (jump_busy),
+    .x1_jump,
+    .x2_jump
+  );
+
+  // A stall reaches the Gold registers through their enable alone, since
+  // accept arrives late in the cycle.
   gold_sequence u_gold (
     .clk,
-    .load (accept && valid[4] && init[4]),
-    .init (data[4][30:0]),
-    .step (accept && valid[4] && !init[4]),
+    .init        (data[4][30:0]),
+    .init_window,
+    .enable      (accept && valid[5]),
+    .load        (init[5]),
+    .window      (stage5_data[60:0]),
+    .x1_jump,
+    .x2_jump,
     .bits
   );
 
   for (genvar r = 0; r < 2; r++) begin : descramble
-    assign plain_i[r] = 18'($signed(data[4][32 * r +: 16]));
-    assign plain_q[r] = 18'($signed(data[4][32 * r + 16 +: 16]));
+    assign plain_i[r] = 18'($signed(stage5_data[32 * r +: 16]));
+    assign plain_q[r] = 18'($signed(stage5_data[32 * r + 16 +: 16]));
     assign term_a_i[r] = bits[2 * r] ? -plain_i[r] : plain_i[r];
     assign term_b_q[r] = bits[2 * r + 1] ? -plain_q[r] : plain_q[r];
     assign term_a_q[r] = bits[2 * r] ? -plain_q[r] : plain_q[r];
@@ -119,9 +157,9 @@ module ingress_descrambler (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      stage5_i <= descrambled_i;
-      stage5_q <= descrambled_q;
-      stage5_offset <= data[4][34:31];
+      stage6_i <= descrambled_i;
+      stage6_q <= descrambled_q;
+      stage6_offset <= stage5_data[64:61];
     end
   end
 
@@ -145,9 +183,9 @@ module ingress_descrambler (
   assign bin[1] = next_bin + {8'b0, spacing};
 
   always_ff @(posedge clk) begin
-    if (accept && valid[5]) begin
-      if (init[5]) begin
-        next_bin <= {9'b0, stage5_offset};
+    if (accept && valid[6]) begin
+      if (init[6]) begin
+        next_bin <= {9'b0, stage6_offset};
       end else begin
         next_bin <= next_bin + {7'b0, spacing, 1'b0};
       end
@@ -155,16 +193,24 @@ module ingress_descrambler (
   end
 
   for (genvar r = 0; r < 2; r++) begin : address
-    assign re_i[r] = $signed(stage5_i[r]) >>> ingress_shift;
-    assign re_q[r] = $signed(stage5_q[r]) >>> ingress_shift;
+    assign re_i[r] = $signed(stage6_i[r]) >>> ingress_shift;
+    assign re_q[r] = $signed(stage6_q[r]) >>> ingress_shift;
     for (genvar i = 0; i < 11; i++) begin : reverse
       assign re_word[r][i] = bin[r][10 - i];
     end
     assign re_slot[r] = {bin[r][11], bin[r][12]};
   end
 
-  assign beat_valid = valid[5] && !init[5];
-  assign re_valid = {upper[5], 1'b1};
+  assign beat_valid = valid[6] && !init[6];
+  assign re_valid = {upper[6], 1'b1};
   assign busy = |valid;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      assert (!(sequence_load && jump_busy))
+        else $error("sequence loaded before its jump ended");
+    end
+  end
 
 endmodule

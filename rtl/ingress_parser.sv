@@ -28,6 +28,8 @@ module ingress_parser
   output logic                clear,
   output logic [7:0]          clear_row,
   output logic                flags_reset,
+  output logic                jump,
+  output logic [11:0]         start_prb,
   output stream_desc_t        desc,
   output logic                ing_release,
   output logic                busy
@@ -369,13 +371,19 @@ module ingress_parser
   assign clear = state == CLEAR;
   assign flags_reset = start;
 
+  // SEQUENCE JUMP
+  // The jump of an occasion runs during the first rows of its store clear.
+  assign jump = state == CLEAR && clear_row == 8'd0;
+  assign start_prb = occasion.settings.start_prb;
+
   // FRONT PIPELINE TOKENS
   // A block's sequence start enters the pipeline ahead of its beats. A first
-  // block sends it when the store clear begins, since its seq_id is loaded into
-  // the descriptor on that edge and read two stages later.
+  // block sends it with the last row of the store clear, long after the jump
+  // has ended.
   logic push_start;
 
-  assign push_start = (state == DECODE && tag == TAG_RE && !first_block && !header_error && accept) || start;
+  assign push_start = (state == DECODE && tag == TAG_RE && !first_block && !header_error && accept) ||
+                      (state == CLEAR && clear_row == 8'd255);
   assign push_valid = push_start || (state == RE_DATA && pop && framing_ok);
   assign push_init = push_start;
   assign push_data = push_start ? {48'b0, offset, symbol, slot} : fifo_data;
@@ -447,15 +455,15 @@ module ingress_parser
   end
 
   // RESTART FLAGS
-  // A write to LAYOUT, PROCESS or RATE_SEED of a TRP marks both of its streams.
-  // An aborted occasion hands its flag back, since it changed no profile.
+  // A write to any register of a TRP marks both of its streams. An aborted
+  // occasion hands its flag back, since it changed no profile.
   logic [STREAMS-1:0] restart_set;
   logic [STREAMS-1:0] restart_clear;
 
   always_comb begin
     restart_set = '0;
     restart_clear = '0;
-    if (issue_write && address[7:6] == 2'b01 && address[1:0] != 2'b11) begin
+    if (issue_write && address[7:6] == 2'b01) begin
       restart_set[{address[5:2], 1'b0}] = 1'b1;
       restart_set[{address[5:2], 1'b1}] = 1'b1;
     end

@@ -37,6 +37,8 @@ module prs_ingress
   logic             clear;
   logic [7:0]       clear_row;
   logic             flags_reset;
+  logic             jump;
+  logic [11:0]      start_prb;
   stream_desc_t     desc;
   logic             parser_busy;
   logic             front_busy;
@@ -74,6 +76,8 @@ module prs_ingress
     .clear,
     .clear_row,
     .flags_reset,
+    .jump,
+    .start_prb,
     .desc,
     .ing_release,
     .busy           (parser_busy)
@@ -90,6 +94,8 @@ module prs_ingress
     .seq_id        (desc.seq_id),
     .comb          (desc.comb),
     .ingress_shift (desc.ingress_shift),
+    .jump,
+    .start_prb,
     .busy          (front_busy),
     .beat_valid,
     .re_valid,

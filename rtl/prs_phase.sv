@@ -61,7 +61,6 @@ module prs_phase
   logic [47:0]        phase_next;
   logic [31:0]        rate_next;
   logic               slip;
-  logic               restart;
   logic [15:0]        removed;
   logic               handed;
 
@@ -242,7 +241,6 @@ module prs_phase
         residual <= measured_phase - predicted[15:0];
       end
       UPDATE: begin
-        restart <= path.restart || !initialized;
         if (path.no_path) begin
           phase_next <= '0;
           residual <= '0;
@@ -268,7 +266,7 @@ module prs_phase
   assign path_ready = state == HAND && handed;
   assign track_write = path_ready && !path.no_path;
   assign track_forget = path_ready && path.no_path && path.restart;
-  assign ramp_write = (state == REMOVE && ramp_new) || (track_write && restart);
+  assign ramp_write = (state == REMOVE && ramp_new) || track_write;
 
   assign result.stream = path.stream;
   assign result.sfn = path.sfn;
@@ -285,9 +283,10 @@ module prs_phase
   assign result.residual = residual;
 
   // STREAM REGISTERS
-  // A tracker that starts anew also moves its stream's ramp onto the seeded rate
-  // from the phase removed at this occasion, so that later occasions of the same
-  // profile are derotated coherently.
+  // Every measured occasion moves its stream's ramp onto the tracker's new rate
+  // from the phase removed at this occasion. A ramp held at the rate of the
+  // profile's start would turn each added window against the ones before by the
+  // rate error times dt.
   phase_tracker u_tracker (
     .clk,
     .core_rst,
@@ -306,7 +305,7 @@ module prs_phase
     .track_forget,
     .ramp_write,
     .ramp_phase      (ramp_job ? ramp_sum : path.removed),
-    .ramp_rate       (ramp_job ? rate_held : path.rate_seed),
+    .ramp_rate       (ramp_job ? rate_held : rate_next),
     .ramp_time       (time_now),
     .readback_stream,
     .readback_reg,

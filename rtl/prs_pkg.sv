@@ -22,6 +22,7 @@ package prs_pkg;
 
   // PER-TRP CONFIGURATION
   typedef struct packed {
+    logic [11:0] start_prb;
     logic [31:0] rate_seed;
     logic [3:0]  occasions;
     logic [10:0] window_word;
