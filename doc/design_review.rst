@@ -118,9 +118,8 @@ Second review
        stream advancing 10.2 cycles per occasion was booked as 10.0 without a
        slip flag.
      - high
-     - Derotation by a per-stream reference ramp fixed while the profile
-       accumulates; the removed phase travels to the phase unit and is added
-       to the measured angle.
+     - Derotation by a per-stream reference ramp; the removed phase travels
+       to the phase unit and is added to the measured angle.
      - bench run ``test=phase_steps``
    * - S3
      - The slot number alone repeats every frame, so occasions 160 ms apart
@@ -195,6 +194,28 @@ Second review
        clear.
      - ``make check-reset-x-netlist`` (``rpt_valid`` and ``rpt_last`` known
        in every sample)
+   * - S11
+     - The descrambler began every resource at c(0), but TS 38.211 counts the
+       sequence index from point A, so a resource that does not start at
+       point A was descrambled with the wrong bits, which spread its energy
+       over every tap.
+     - high
+     - A per-TRP START register holds ``start_prb`` (dl-PRS-StartPRB), and a
+       write to it restarts the TRP's streams. Both sequence registers start
+       at step 1600 + N with N = (24 / K) * start_prb, reached by a jump with
+       z^N mod p1 and z^N mod p2, which a jump unit computes during the store
+       clear.
+     - bench run ``test=start_prb``; Python checks in ``tests/``
+   * - S12
+     - The ramp of a running profile kept the rate of the profile's start, the
+       rate seed after a restart. With a seed error, each window added to the
+       profile turned against the earlier ones by the error times dt, and the
+       coherent sum lagged and cancelled.
+     - high
+     - After every measured occasion the stream's ramp continues from that
+       occasion's removed phase at the tracker's new rate. Occasions without
+       a first path leave it unchanged.
+     - bench run ``test=seed_error``; Python checks in ``tests/``
 
 Review of the release 1.1 recovery plan
 ---------------------------------------

@@ -121,7 +121,8 @@ Ports
        functional mode
 
 A beat moves on a rising edge of its link's clock when valid and ready are both
-high. The sender must hold valid, data and last stable until the beat moves.
+high. The sender must hold valid, data and last stable until the beat moves,
+except when a reset port falls (see *Entry and release*).
 While ``rpt_valid`` is low, ``rpt_data`` and ``rpt_last`` are 0. Every output
 comes from a register inside the block, except that ``rpt_data`` and
 ``rpt_last`` pass one AND gate with ``rpt_valid``. ``rpt_ready`` is the one input that reaches logic
@@ -212,6 +213,9 @@ has I in its low 16 bits and Q in its high 16 bits, two's complement. The REs
 of a block are in increasing subcarrier order. The number of REs is
 ``n_re = n_prb * 12 / K`` with the TRP's configured bandwidth and comb size.
 
+Bits that no field of the tag uses, and bits 63:32 of a WRITE payload, are
+ignored.
+
 Occasions
 ~~~~~~~~~
 
@@ -245,7 +249,8 @@ block (an early ``ing_last``, or none on the last beat of its length) aborts
 the block's occasion (see *Aborted occasions*), which counts in both
 ``HEADER_ERRORS`` and ``ABORTS``.
 
-A NULL packet is always discarded without effect.
+A NULL packet of length 0 with ``ing_last`` on its header is discarded without
+effect. Any other NULL is a header error.
 
 Registers
 ---------
@@ -307,6 +312,10 @@ Global registers
 The reset value of CONTROL gives mu = 0, threshold_shift = 3, peak_shift = 3
 and beta_shift = 6. A change of CONTROL applies to each unit from the next
 occasion that the unit starts, so for occasions in flight the order is free.
+The phase unit takes ``mu`` and ``beta_shift`` at each request, so the ramp and
+the update of one occasion in flight may use different values. After a change
+of ``mu``, write each TRP's LAYOUT, PROCESS, RATE_SEED or START, so that every
+stream restarts.
 
 REPORTS and SLIPS count a report on the edge where its last beat enters the
 report link's output register. A READ of either therefore counts exactly the
@@ -340,13 +349,14 @@ Four registers for each TRP t, at ``0x40 + 4*t + r``; all reset to 0.
      - RW
      - 31:0 rate seed, signed, in 2^-24 cycle per slot
    * - 3
-     - (none)
-     - RO
-     - reads 0
+     - START
+     - RW
+     - 11:0 start_prb, the resource's first PRB above point A
+       (dl-PRS-StartPRB, 0 to 2,176)
 
-A WRITE to LAYOUT, PROCESS or RATE_SEED of TRP t marks both streams of the TRP
-for restart: the next occasion of each stream starts a new profile and a new
-tracker (``restart`` in the design plan).
+A WRITE to LAYOUT, PROCESS, RATE_SEED or START of TRP t marks both streams of
+the TRP for restart: the next occasion of each stream starts a new profile and
+a new tracker (``restart`` in the design plan).
 
 Per-stream tracker state
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,7 +390,7 @@ the rate seed (*Carrier-phase tracking* in the design plan).
 Report packets
 --------------
 
-``rpt_last`` marks the last beat of each packet.
+``rpt_last`` marks the last beat of each packet. Unlisted bits are 0.
 
 Measurement report (three beats)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,8 +447,8 @@ Measurement report (three beats)
      - 63:48
      - residual, signed, 2^-16 cycle
 
-Unlisted bits are 0. For an aborted occasion beats 1 and 2 are 0, and the
-exponent and occasion count are 0. With no first path beat 1 holds only the
+For an aborted occasion bit 3 is the only flag set, beats 1 and 2 are 0, and
+the exponent and occasion count are 0. With no first path beat 1 holds only the
 peak power and beat 2 is 0. At an occasion that starts the tracker (after a
 core reset or a restart) the residual and the slip flag are 0.
 
@@ -498,7 +508,8 @@ never reorders or drops a report.
 
 A response is formed on the edge where its second beat enters the report
 link's output register, and carries the register value held on that edge. Up
-to 32 READs and occasions wait for the report link at a time. While 32 wait,
+to 32 READs and occasions wait for the report link at a time, each counted
+until its last beat has entered the link's output register. While 32 wait,
 the parser holds its next command to the report unit (a WRITE, a READ or the
 end of an occasion), and the ingress link backs up behind it.
 
@@ -521,8 +532,9 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time, with the clocks
-running. Each is held low for at least 8 ``fe_clk`` cycles (32.6 ns), since
-the port is closed from the front-end side: a core reset of 8 core cycles ends
+running. ``fe_clk`` runs at 245.76 MHz, and the figures in ns assume it. Each
+is held low for at least 8 ``fe_clk`` cycles (32.6 ns), since the port is
+closed from the front-end side: a core reset of 8 core cycles ends
 before ``ing_ready`` has fallen, and a beat sent right after it would be taken
 and then lost with the FIFO. At power-up
 both are low together for at least 8 ``fe_clk`` cycles with both clocks
@@ -554,6 +566,9 @@ Entry and release
   FIFO pointers are released. The last beat accepted before a reset is the
   last one that moved while ``ing_ready`` was high; beats still in the FIFO
   when a reset enters are discarded.
+* A WRITE or READ that waits in the parser for the report unit when a
+  front-end reset enters is discarded like the beats in the FIFO. An occasion
+  whose last beat has been parsed is still reported.
 * Either reset port is seen through two-stage synchronizers, so beats can
   still move at the first four ``fe_clk`` edges after it falls. From the fifth
   edge on ``ing_ready`` is low. It rises again at most 20 ``fe_clk`` cycles
@@ -573,7 +588,8 @@ Entry and release
   power-up its phase is set by that same period, so ``rpt_clk`` has a defined
   phase only from six ``core_clk`` cycles after ``core_rst_n`` first rises.
 * After either reset the parser discards beats up to and including the first
-  beat with ``ing_last``. The sender begins after every reset with a one-beat
-  NULL packet, so the first real packet is never lost.
+  beat with ``ing_last``. When a reset port falls, the sender withdraws any
+  beat that has not moved, and begins after the release with a one-beat NULL
+  packet, so the first real packet is never lost.
 * A READ in the first accepted packet after the NULL packet is answered
   normally.

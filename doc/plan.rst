@@ -96,7 +96,11 @@ Per-stream descriptor
 All per-TRP configuration that a stream uses is sampled once, when the header of
 its first RE block is accepted, and travels with the stream as a descriptor
 (``stream_desc_t`` in ``rtl/prs_pkg.sv``). A configuration write that arrives
-later takes effect from the TRP's next stream.
+later takes effect from the TRP's next stream. ``start_prb`` (12 bits, the
+first PRB of the resource above point A) is sampled with the rest but does not
+travel, because the jump unit turns it into the two jump polynomials at the
+first block and holds those for the occasion (see *RE blocks and the
+sequence*).
 
 .. list-table::
    :header-rows: 1
@@ -667,14 +671,35 @@ and x2 is initialized, for each symbol, as in TS 38.211, section 7.4.1.7.2::
               + (seq_id mod 1024)) mod 2^31
 
 where ``slot`` is the slot within the frame from the RE block header (0 to
-159) and ``l`` the symbol within the slot (0 to 13). RE m uses the bits
-``c0 = c(2m)`` and ``c1 = c(2m + 1)``.
+159) and ``l`` the symbol within the slot (0 to 13). The sequence index counts
+from point A (TS 38.211, section 7.4.1.7.3, with k = 0 at point A), so RE m of
+the block uses the bits ``c0 = c(2*(m0 + m))`` and ``c1 = c(2*(m0 + m) + 1)``
+with ``m0 = 12 * start_prb / K``.
 
-The unit does not run the registers through the first 1,600 steps. Since x1
-always starts from the same state, x1(1600..1630) is a constant, and
-x2(1600..1630) is a constant 31 x 31 matrix over GF(2) applied to c_init. From
-there both registers advance four steps a beat. The product in c_init is formed
-over two pipeline stages, with the multiplier split at bit 6.
+The unit does not run the registers through the first 1600 + N steps, where
+``N = 2*m0 = (24 / K) * start_prb`` (at most 26,112, 16 bits). The two
+registers follow the polynomials ``p1(z) = z^31 + z^3 + 1`` and
+``p2(z) = z^31 + z^3 + z^2 + z + 1``. If ``z^N mod p = sum_j a_j z^j``, then
+``x(n + N + k) = XOR_j a_j x(n + j + k)`` for every n and k, with j from 0 to
+30.
+
+A jump unit computes ``a1 = z^N mod p1`` and ``a2 = z^N mod p2`` by
+square-and-multiply over the 16 bits of N, one bit a cycle, and holds them for
+the occasion. It starts on the first row of the first block's store clear,
+from ``start_prb`` and K of the occasion's sample of ``trp_cfg``, and ends 16
+cycles later, well before that block's sequence start enters the front
+pipeline with the last clear row (see *Parser and occasion control*).
+
+The sequence start of every block passes the front pipeline ahead of the
+block's beats. After the stage that takes it from the parser, the factor
+``14 * slot + l + 1`` takes one stage and the product in c_init two more, with
+the multiplier split at bit 6. The window x2(1600..1660), a constant 61 x 31
+matrix over GF(2) applied to c_init, is registered in a stage of its own,
+because the matrix and the jump together are too deep for one core cycle. The
+Gold registers then load x1 from the constant x1(1600..1660) and x2 from that
+window, each jumped by its polynomial to x(1600 + N .. 1630 + N), and advance
+four steps a beat from there. The descrambled REs are registered in the sixth
+and last stage of the front pipeline, ahead of the read-modify-write issue.
 
 Descrambling
 ~~~~~~~~~~~~
@@ -755,18 +780,27 @@ A read request waits in two cases:
   port.
 
 The two REs of one beat that fall into one bank go in two cycles. Otherwise a
-beat goes in every cycle. A new block costs two cycles, one for its header and
-one for the start of its sequence, so the first beat of a block can follow the
-last beat of the one before by three cycles. An assertion checks every write
-against the younger reads of the same word.
+beat goes in every cycle. A block after the first of its occasion costs two
+cycles, one for its header and one for the start of its sequence, so its first
+beat can follow the last beat of the block before by three cycles. An
+assertion checks every write against the younger reads of the same word.
 
-The cycle model in ``model/r4_sweep.py`` follows this pipeline and the parser's
-block timing with the FIFO never empty, and counts the updates that each point
-receives. We checked it against the RTL read trace for 172 PRBs and comb 12
-(every read request in the same cycle). It walks every bandwidth from 24 to
-272 PRBs in steps of 4, every comb size, and every ordered pair of comb offsets
-for two blocks back to back. Pairs suffice because within one block a word
-comes back only after 2,048 bins, that is at least 85 beats. The results are:
+The cycle model in ``model/r4_sweep.py`` follows the parser's block timing, the
+six stages of the front pipeline and this pipeline with the FIFO never empty,
+and counts the updates that each point receives. It walks every bandwidth from
+24 to 272 PRBs in steps of 4, every comb size, and every ordered pair of comb
+offsets for two blocks back to back. Pairs suffice because within one block a
+word comes back only after 2,048 bins, that is at least 85 beats.
+
+``tests/test_ingress_trace.py`` holds the model to the RTL. It runs 16 block
+pairs through the ingress unit and the store, with the FIFO never empty (among
+them 172 PRBs with K = 12 and K = 6, and odd RE counts), and compares every
+read request with the model, cycle by cycle from the first read of each pair.
+All 16 match, and every write follows its read by four cycles. The model with
+five or seven front stages fails the test.
+
+The results below are from ``python3 model/r4_sweep.py``, with and without
+``--no-stall``:
 
 .. list-table::
    :header-rows: 1
@@ -779,17 +813,18 @@ comes back only after 2,048 bins, that is at least 85 beats. The results are:
      - 0
    * - bank check only
      - 12,600
-     - 22 (172 PRBs with K = 4, 6 and 12, and 176 PRBs with K = 12)
+     - 14 (172 PRBs with K = 6 and 12)
 
 Run with ``--step 1``, the sweep covers all 49,800 pairs of every bandwidth. It
-finds no stale write with the word compare and 46 pairs without it, all between
-171 and 176 PRBs, where 12 * n_prb is close to 2,048.
+finds no stale write with the word compare and 40 pairs without it, all between
+171 and 174 PRBs, where 12 * n_prb is close to 2,048.
 
-Over the whole sweep the pipeline takes 1.48 cycles a beat, headers included.
-With K = 2 and 4 it takes about 1.15, and with K = 6 and 12 about 1.55, where
-write-backs meet more reads in their bank. The link delivers a beat every 5.5
-core cycles, so only the drain of a full FIFO after a transform runs at this
-rate.
+Over the sweep in steps of 4, with the word compare, the pipeline takes 1.48
+cycles a beat, headers and the drain of each pair included. By comb size it
+takes 1.15 (K = 2), 1.17 (K = 4), 1.56 (K = 6) and 1.61 (K = 12), since with
+the larger combs write-backs meet more reads in their bank. The link delivers a
+beat every 5.5 core cycles, so only the drain of a full FIFO after a transform
+runs at this rate.
 
 Parser and occasion control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -807,14 +842,16 @@ has been taken, so that every earlier WRITE has been applied, and then samples
 other effect. Otherwise an open occasion is aborted, and the parser waits until
 the ingress unit owns the store, the previous occasion has been released and
 the pipeline is empty. It then loads the descriptor, takes the stream's restart
-flag, clears the 2,048 words in 256 cycles (eight banks at a time) and goes on
-with the block.
+flag and clears the 2,048 words in 256 cycles (eight banks at a time), while the
+jump of *RE blocks and the sequence* runs. The block's sequence start enters
+the front pipeline with the last clear row, and its first beat follows in the
+next cycle.
 
 We keep the 32 restart flags in the ingress unit, reset only by ``core_rst``. A
-WRITE to LAYOUT, PROCESS or RATE_SEED of TRP t sets the flags of streams 2t and
-2t + 1, and a stream's flag goes into ``restart`` of the descriptor at its next
-first block. An aborted occasion gives its flag back, because its profile and
-tracker stay as they were.
+WRITE to LAYOUT, PROCESS, RATE_SEED or START of TRP t sets the flags of streams
+2t and 2t + 1, and a stream's flag goes into ``restart`` of the descriptor at
+its next first block. An aborted occasion gives its flag back, because its
+profile and tracker stay as they were.
 
 An occasion is open from the start of its first block until the last beat of
 its last block is parsed. A front-end reset, an accepted first block or an
@@ -1242,14 +1279,9 @@ one word every eight cycles, and every read is inside the window.
 Derotation and the reference ramp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream has a reference phase ramp that stays fixed while its profile
-accumulates, unless the tracker starts anew (see *Reference ramp*). At the
-occasion that starts a profile (restart, or the first
-occasion after the profile was emptied) the ramp is latched from the tracker:
-``ref_phase`` is the fraction of the tracker's predicted phase (16 bits, in
-units of 2^-16 cycle; 0 when the tracker is not initialized), ``ref_rate`` the
-tracker's rate, and ``ref_time`` the occasion's time in slots. At every occasion
-the removed phase is::
+Each stream has a reference phase ramp (``ref_phase``, ``ref_rate`` and
+``ref_time``), which the phase unit keeps and moves (see *Reference ramp*).
+At every occasion the removed phase is::
 
     removed = (ref_phase + ((ref_rate * ((time - ref_time) mod (1024 * slots_per_frame))) >>> 8)) mod 2^16
 
@@ -1329,7 +1361,9 @@ components gives 2^31). Over the 128 taps the search finds ``P_max`` and
 
 1. No first path if ``P_max == 0`` or ``P_max * 128 < P_sum << peak_shift``
    (the peak must exceed 2^peak_shift times the mean; ``peak_shift`` is a global
-   register, default 3).
+   register, default 3). A single clean path passes rule 1 only while
+   2^peak_shift is below about ``3 * n_prb / 16``, so the reset value suits 43
+   PRBs and more.
 2. ``T = P_max >> threshold_shift`` (global register, default 3, i.e. -9 dB).
    ``n0`` is the first tap with ``P[t] >= T``.
 3. From n0 the search climbs while ``P[t+1] > P[t]`` and t < 127; the tap where
@@ -1444,26 +1478,31 @@ Reference ramp
 
 The phase unit keeps the ramp of *Derotation and the reference ramp* for each
 stream (``ref_phase`` 16 bits, ``ref_rate`` 32 bits, ``ref_time`` 17 bits) and
-answers every ramp request with the removed phase of the occasion. With
-``ramp_new`` set it first latches the ramp::
+answers every ramp request with the removed phase of the occasion. When
+``ramp_new`` is set (the occasion starts a profile, at a restart or as the first
+occasion after the profile was emptied), it first latches the ramp from the
+tracker::
 
     ref_phase = pred[15:0] if the tracker is initialized, else 0
     ref_rate  = rate
     ref_time  = time
 
-with ``pred`` as in *Update*, at the occasion's time. The removed phase is then,
-for every request::
+with ``pred`` as in *Update*, at the occasion's time, so the removed phase of
+that occasion is ``ref_phase``.
 
-    removed = (ref_phase + ((ref_rate * ((time - ref_time) mod (1024 * slots_per_frame))) >>> 8)) mod 2^16
+After the update of every measured occasion, whether it starts the tracker or
+updates an initialized one, the unit sets::
 
-A ramp latched from a tracker that is not initialized, or that is about to
-restart, carries no useful rate. When a measured occasion starts the tracker
-(the second case of *Update*), the unit therefore also sets
-``ref_phase = removed`` of that occasion, ``ref_rate = rate_seed`` and
-``ref_time = time``. The window of that occasion was derotated by exactly that
-phase, so later occasions of the same profile are derotated coherently at the
-seeded rate. Windows accumulated earlier in the same profile, which happens
-only after occasions without a first path, keep the old ramp.
+    ref_phase = removed of this occasion
+    ref_rate  = rate after the update
+    ref_time  = time
+
+An occasion without a first path leaves the ramp unchanged. Each window added
+to a running profile is thus derotated at the tracker's current rate and
+continues in phase from the removed phase of the previous occasion. A ramp
+held at the rate of the profile's start would turn each added window against
+the earlier ones by the rate error times dt, and the coherent sum would lag
+and cancel.
 
 The phase unit serves a waiting path record before a ramp request, and
 answers a ramp request only while no result of its own waits for the report

@@ -6,7 +6,7 @@ if __package__:
 else:
     import ingress
 
-FRONT_STAGES = 5
+FRONT_STAGES = 6
 RMW_STAGES = 4
 BANDWIDTHS = range(24, 273, 4)
 COMB_CODES = {size: code for code, size in enumerate(ingress.COMB_SIZES)}
@@ -106,6 +106,8 @@ class Pipeline:
 
         # The parser takes one cycle for a header and one to send the block's
         # sequence start, then a beat on every cycle that the pipeline moves.
+        # The first block's store clear is left out, because the pipeline is
+        # empty during it and the RTL sends that block's start with its last row.
         def token(moving):
             nonlocal position
             if position < len(tokens) and tokens[position][0] == "header":
