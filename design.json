@@ -85,8 +85,7 @@
       "+test=profile_restart",
       "+test=streams",
       "+test=short_reset",
-      "+test=start_prb",
-      "+test=seed_error"
+      "+test=start_prb_seed"
     ],
     "timescale": "1ns/1ps"
   },

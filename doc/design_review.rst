@@ -205,7 +205,8 @@ Second review
        at step 1600 + N with N = (24 / K) * start_prb, reached by a jump with
        z^N mod p1 and z^N mod p2, which a jump unit computes during the store
        clear.
-     - bench run ``test=start_prb``; Python checks in ``tests/``
+     - bench run ``test=start_prb_seed`` (its first 24 occasions);
+       ``tests/test_start_prb.py``
    * - S12
      - The ramp of a running profile kept the rate of the profile's start, the
        rate seed after a restart. With a seed error, each window added to the
@@ -215,7 +216,8 @@ Second review
      - After every measured occasion the stream's ramp continues from that
        occasion's removed phase at the tracker's new rate. Occasions without
        a first path leave it unchanged.
-     - bench run ``test=seed_error``; Python checks in ``tests/``
+     - bench run ``test=start_prb_seed`` (its last 60 occasions);
+       ``tests/test_seed_error.py``
 
 Review of the release 1.1 recovery plan
 ---------------------------------------

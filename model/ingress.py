@@ -24,6 +24,7 @@ TRP_BASE = 0x40
 REG_LAYOUT = 0
 REG_PROCESS = 1
 REG_RATE_SEED = 2
+REG_START = 3
 
 
 # ARITHMETIC
@@ -87,8 +88,10 @@ def c_init(seq_id, slot, symbol):
     return value % (1 << 31)
 
 
-def gold_bits(init, count):
-    length = GOLD_OFFSET + count + 31
+def gold_bits(init, count, first=0):
+    """c(first) to c(first + count - 1)."""
+    start = GOLD_OFFSET + first
+    length = start + count + 31
     x1 = [0] * length
     x2 = [0] * length
     x1[0] = 1
@@ -97,7 +100,18 @@ def gold_bits(init, count):
     for n in range(length - 31):
         x1[n + 31] = x1[n + 3] ^ x1[n]
         x2[n + 31] = x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n]
-    return [x1[n + GOLD_OFFSET] ^ x2[n + GOLD_OFFSET] for n in range(count)]
+    return [x1[n + start] ^ x2[n + start] for n in range(count)]
+
+
+# RE m of a block uses c(2 * (m0 + m)), with m0 counted from point A
+def first_re(config):
+    return 12 * config["start_prb"] // comb_size(config["comb"])
+
+
+def block_bits(config, slot, symbol):
+    count = re_count(config["n_prb"], config["comb"])
+    init = c_init(config["seq_id"], slot, symbol)
+    return gold_bits(init, 2 * count, 2 * first_re(config))
 
 
 # Row i holds the bits of x2(0..30) whose sum is x2(1600 + i).
@@ -119,14 +133,14 @@ def x1_after_advance():
 
 class TrpRegisters:
     def __init__(self):
-        self.values = [[0, 0, 0] for _ in range(TRPS)]
+        self.values = [[0, 0, 0, 0] for _ in range(TRPS)]
 
     def write(self, address, data):
-        if TRP_BASE <= address < TRP_BASE + 4 * TRPS and address & 3 != 3:
+        if TRP_BASE <= address < TRP_BASE + 4 * TRPS:
             self.values[(address - TRP_BASE) >> 2][address & 3] = data & 0xFFFFFFFF
 
     def config(self, trp):
-        layout, process, rate_seed = self.values[trp]
+        layout, process, rate_seed, start = self.values[trp]
         return {
             "seq_id": layout & 0xFFF,
             "comb": (layout >> 12) & 3,
@@ -137,11 +151,12 @@ class TrpRegisters:
             "window_word": (process >> 4) & 0x7FF,
             "occasions": (process >> 15) & 0xF,
             "rate_seed": rate_seed,
+            "start_prb": start & 0xFFF,
         }
 
 
 def restart_streams(address):
-    if TRP_BASE <= address < TRP_BASE + 4 * TRPS and address & 3 != 3:
+    if TRP_BASE <= address < TRP_BASE + 4 * TRPS:
         trp = (address - TRP_BASE) >> 2
         return (2 * trp, 2 * trp + 1)
     return ()
@@ -186,7 +201,7 @@ def block_values(payload, config, slot, symbol):
     count = re_count(config["n_prb"], config["comb"])
     size = comb_size(config["comb"])
     offset = comb_offset(config["comb"], config["k_offset"], symbol - config["l_start"])
-    bits = gold_bits(c_init(config["seq_id"], slot, symbol), 2 * count)
+    bits = block_bits(config, slot, symbol)
     values = []
     for m in range(count):
         word = payload[m // 2] >> (32 * (m % 2))

@@ -117,9 +117,6 @@ def track(state, path, mu, beta_shift):
         residual = 0
         state.phase = meas
         state.rate = signed(path["rate_seed"], 32)
-        state.ref_phase = mask(path["removed"], 16)
-        state.ref_rate = state.rate
-        state.ref_time = time
     else:
         pred = predicted(state, time, mu)
         residual = signed(meas - pred, 16)
@@ -127,6 +124,11 @@ def track(state, path, mu, beta_shift):
         state.rate = signed(state.rate + rate_step(residual, beta_shift), 32)
     state.initialized = True
     state.last_time = time
+
+    # ramp goes on from this occasion at the new rate
+    state.ref_phase = mask(path["removed"], 16)
+    state.ref_rate = state.rate
+    state.ref_time = time
 
     result.update(
         measured=1,

@@ -50,8 +50,7 @@ def block_bins(cfg, symbol):
 
 def scrambling(cfg, slot, symbol):
     """QPSK symbols (a + jb) of the block, a and b in {-1, 1}."""
-    count = ingress.re_count(cfg["n_prb"], cfg["comb"])
-    bits = np.array(ingress.gold_bits(ingress.c_init(cfg["seq_id"], slot, symbol), 2 * count))
+    bits = np.array(ingress.block_bits(cfg, slot, symbol))
     return (1 - 2 * bits[0::2]) + 1j * (1 - 2 * bits[1::2])
 
 

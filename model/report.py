@@ -18,12 +18,14 @@ TRACKER_BASE = 0x80
 LAYOUT = 0
 PROCESS = 1
 RATE_SEED = 2
+START = 3
 
-# CONTROL AND LAYOUT FIELDS, AS (LOW BIT, WIDTH)
+# REGISTER FIELDS, AS (LOW BIT, WIDTH)
 CONTROL_FIELDS = {"mu": (0, 2), "threshold_shift": (4, 4), "peak_shift": (8, 3), "beta_shift": (11, 5)}
 LAYOUT_FIELDS = {"seq_id": (0, 12), "comb": (12, 2), "k_offset": (14, 4), "l_start": (18, 4), "n_prb": (22, 9)}
 PROCESS_FIELDS = {"ingress_shift": (0, 4), "window_word": (4, 11), "occasions": (15, 4)}
-REGISTER_MASKS = {LAYOUT: 0x7FFFFFFF, PROCESS: 0x0007FFFF, RATE_SEED: 0xFFFFFFFF}
+START_FIELDS = {"start_prb": (0, 12)}
+REGISTER_MASKS = {LAYOUT: 0x7FFFFFFF, PROCESS: 0x0007FFFF, RATE_SEED: 0xFFFFFFFF, START: 0x00000FFF}
 CONTROL_MASK = 0x0000FFF3
 
 # PACKETS
@@ -42,7 +44,7 @@ def fields(value, layout):
 class Registers:
     def __init__(self):
         self.control = CONTROL_RESET
-        self.trp = [[0, 0, 0] for _ in range(TRPS)]
+        self.trp = [[0, 0, 0, 0] for _ in range(TRPS)]
         self.reports = 0
         self.slips = 0
 
@@ -51,7 +53,7 @@ class Registers:
         if addr == ADDR_CONTROL:
             self.control = data & CONTROL_MASK
             return None
-        if TRP_BASE <= addr < TRACKER_BASE and addr & 3 != 3:
+        if TRP_BASE <= addr < TRACKER_BASE:
             trp = (addr - TRP_BASE) >> 2
             self.trp[trp][addr & 3] = data & REGISTER_MASKS[addr & 3]
             return trp
@@ -62,7 +64,7 @@ class Registers:
         if addr >= TRACKER_BASE:
             return tracker((addr - TRACKER_BASE) >> 2, addr & 3)
         if addr >= TRP_BASE:
-            return 0 if addr & 3 == 3 else self.trp[(addr - TRP_BASE) >> 2][addr & 3]
+            return self.trp[(addr - TRP_BASE) >> 2][addr & 3]
         values = {
             ADDR_ID: BLOCK_ID,
             ADDR_CONTROL: self.control,
@@ -78,9 +80,10 @@ class Registers:
         return fields(self.control, CONTROL_FIELDS)
 
     def trp_cfg(self, trp):
-        layout, process, rate_seed = self.trp[trp]
+        layout, process, rate_seed, start = self.trp[trp]
         cfg = fields(layout, LAYOUT_FIELDS)
         cfg.update(fields(process, PROCESS_FIELDS))
+        cfg.update(fields(start, START_FIELDS))
         cfg["rate_seed"] = rate_seed
         return cfg
 
