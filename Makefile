@@ -96,15 +96,20 @@ test-tech:
 	python3 tests/test_make_tech7.py
 
 # SYNTHESIS
-# The top's parameters are kept in a file of their own, rewritten only when they
-# change, so that a new LANES value reruns synthesis.
+# The top's parameters and the design's sources are kept in a file of their
+# own, rewritten only when they change, so that a new LANES value or file list
+# reruns synthesis while a change to the bench's part of the design
+# description does not.
 $(BUILD)/parameters: FORCE
 	@mkdir -p $(@D)
 	@echo "LANES=$(LANES)" > $@.new
 	@echo "GRADE=$(GRADE)" >> $@.new
+	@echo "TOP=$(TOP)" >> $@.new
+	@echo "RTL_FILES=$(RTL_FILES)" >> $@.new
+	@echo "RTL_INCLUDES=$(RTL_INCLUDES)" >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-INPUTS_synth = $(BUILD)/parameters $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl \
+INPUTS_synth = $(BUILD)/parameters $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) tools/synth.tcl flow/settings.tcl \
     $(GRADE_SETTINGS) $(SDC_INPUTS) $(PLATFORM_FILES)
 
 synth: $(NETLIST)
@@ -212,7 +217,7 @@ ci:
 
 # The metal-only trial's scripts are tested with the trial, outside CI.
 ECO_TESTS := tests/test_check_held_nets.py tests/test_drc_window_cover.py tests/test_drc_window_nets.py \
-    tests/test_metal_eco_report.py
+    tests/test_header_errors.py tests/test_metal_eco_report.py
 
 ci-tests: tech
 	python3 -m pytest -q tests/ $(addprefix --ignore=,$(ECO_TESTS))
