@@ -284,9 +284,11 @@ proc limit_cells {} {
 
 # SWAP ROUNDS
 # Each round swaps the remaining candidates whose worst path is above its
-# threshold, then times the result and swaps back every cell of the round that
-# now lies on a path under the floor or at a slew or capacitance violation.
-# A cell swapped back stays SLVT for good, so that the rounds cannot cycle.
+# threshold, then times the result and swaps back every swapped cell that now
+# lies on a path under the floor or at a slew or capacitance violation. A round
+# can slow a path through an earlier round's cell, so every round's cells are
+# judged again. A cell swapped back stays SLVT for good, so that the rounds
+# cannot cycle.
 set limits_start [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set swapped [dict create]
 set kept [dict create]
@@ -314,13 +316,8 @@ foreach threshold $vt_thresholds {
     set reverted 0
     for {set pass 1} {1} {incr pass} {
         set back {}
-        foreach candidate $batch {
-            lassign $candidate inst master twin
-            set name [$inst getName]
-            if {![dict exists $swapped $name]} {
-                continue
-            }
-            set slack [slack_through $inst]
+        dict for {name candidate} $swapped {
+            set slack [slack_through [lindex $candidate 0]]
             if {$slack ne "" && $slack < $vt_setup_floor} {
                 lappend back $name
             }
