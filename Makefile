@@ -455,6 +455,20 @@ $(BUILD)/handoff/done: $(STAMPS)/handoff.sum
 	touch $@
 $(STAMPS)/handoff.sum: $(INPUTS_handoff)
 
+# The model comparison on doctored block figures, after make handoff: a model
+# worse than the block without its credit, one better than the block, and a
+# table without the figures without credit must each fail.
+.PHONY: handoff-compare-bad
+handoff-compare-bad: $(BUILD)/handoff/done
+	@for name in no_credit optimistic short; do \
+	    if HANDOFF_BLOCK_TABLE=tests/cases/handoff_compare_bad/$$name.txt \
+	        HANDOFF_TABLE=$(BUILD)/handoff/logs/compare_bad_$$name.txt HANDOFF_SIDE=model RUN=bad \
+	        $(LAYOUT) flow/handoff_compare.tcl > $(BUILD)/handoff/logs/compare_bad_$$name.log 2>&1; then \
+	        echo "handoff-compare-bad: $$name passed"; exit 1; \
+	    fi; \
+	    echo "handoff-compare-bad: $$name failed as it should"; \
+	done
+
 # SIGN-OFF
 # The whole sign-off run on the routed layout and GDS, then the project's own
 # checks. Every step runs, and the target fails at the end if any step did.

@@ -316,11 +316,14 @@ block has ``half_clk``. A top that uses a model needs those multicycle paths
 too.
 
 ``make handoff`` compares the SS model under ``prs_engine_instance_ss.sdc``
-with the routed block under its own SDC, port group by port group, and fails
-if the model reads a group's worst slack more than 5 ps better or more than
-25 ps worse than the block. An optimistic model hides a miss at the top, and
-5 ps covers the error of interpolating the model's tables. The model is
-allowed to be pessimistic up to 25 ps because of the report link (below). Run
+with the routed block under its own SDC, port group by port group. The block
+is timed twice, with and without its clock reconvergence credit, and the
+check fails if the model reads a group's worst slack more than 5 ps better
+than the block, or more than 5 ps worse than the block without the credit. An
+optimistic model hides a miss at the top, and 5 ps covers the error of
+interpolating the model's tables. The model cannot take the credit (below).
+``make handoff-compare-bad`` feeds the comparison three doctored block tables
+from ``tests/cases/handoff_compare_bad/`` and passes only if each fails. Run
 signoff-r7 gave, in ps:
 
 .. list-table::

@@ -6,12 +6,12 @@ set side $::env(HANDOFF_SIDE)
 
 # The model may read a port path at most 5 ps better than the block, since an
 # optimistic model hides a miss at the top level, which 5 ps of table
-# interpolation at the budgets' driver and load cannot. It may read up to 25 ps
-# worse. The report link's paths run from half_clk registers to rpt_clk, both
-# gated from one core_clk tree, and the block credits their common tree
-# (19.3 ps in run final-1) where the model's separate arcs cannot.
-set optimism 5.0 ;# ps
-set pessimism 25.0 ;# ps
+# interpolation at the budgets' driver and load cannot. It may read worse by
+# the block's clock reconvergence credit and those 5 ps, and no more. The report
+# link's paths run from half_clk registers to rpt_clk, both gated from one
+# core_clk tree, and the block credits their common tree where the model's
+# separate arcs cannot, so the block is timed again without the credit.
+set interpolation 5.0 ;# ps
 
 set groups {
     "ingress inputs"  -from {ing_valid ing_last ing_data[*]}
@@ -71,9 +71,15 @@ if {$side eq "block"} {
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 
+    set slacks [dict create]
+    foreach {group direction ports} $groups {
+        dict set slacks $group [list [worst_slack $direction $ports max] [worst_slack $direction $ports min]]
+    }
+    sta::set_crpr_enabled 0
     set target [open $handoff_dir/logs/compare_block.txt w]
     foreach {group direction ports} $groups {
-        puts $target [list $group [worst_slack $direction $ports max] [worst_slack $direction $ports min]]
+        puts $target [list $group {*}[dict get $slacks $group] [worst_slack $direction $ports max] \
+            [worst_slack $direction $ports min]]
     }
     close $target
     exit
@@ -108,7 +114,10 @@ read_sdc $handoff_dir/prs_engine_instance_ss.sdc
 set_propagated_clock [all_clocks]
 
 # TABLE
-set source [open $handoff_dir/logs/compare_block.txt]
+# HANDOFF_BLOCK_TABLE replaces the block's figures, and HANDOFF_TABLE the
+# comparison's file, for the check's bad cases.
+set source [open [expr {[info exists ::env(HANDOFF_BLOCK_TABLE)] ? $::env(HANDOFF_BLOCK_TABLE) : \
+    "$handoff_dir/logs/compare_block.txt"}]]
 set block [split [string trim [read $source]] "\n"]
 close $source
 set rows {}
@@ -118,14 +127,19 @@ foreach {group direction ports} $groups {
     if {$found eq ""} {
         error "the block's slack of $group is missing"
     }
-    lassign $found - block_setup block_hold
+    if {[llength $found] != 5} {
+        error "the block's slacks of $group are not five figures: $found"
+    }
+    lassign $found - block_setup block_hold plain_setup plain_hold
     set model_setup [worst_slack $direction $ports max]
     set model_hold [worst_slack $direction $ports min]
     set setup_gap [slack_gap $group setup $block_setup $model_setup]
     set hold_gap [slack_gap $group hold $block_hold $model_hold]
+    set setup_plain_gap [slack_gap $group setup $plain_setup $model_setup]
+    set hold_plain_gap [slack_gap $group hold $plain_hold $model_hold]
     set pass 1
-    foreach gap [list $setup_gap $hold_gap] {
-        if {$gap ne "none" && ($gap > $optimism || $gap < -$pessimism)} {
+    foreach gap [list $setup_gap $hold_gap] plain_gap [list $setup_plain_gap $hold_plain_gap] {
+        if {$gap ne "none" && ($gap > $interpolation || $plain_gap < -$interpolation)} {
             set pass 0
         }
     }
@@ -137,20 +151,24 @@ foreach {group direction ports} $groups {
         set verdict FAIL
         incr failed
     }
-    lappend rows [format "%-16s %9s %9s %7s %9s %9s %7s  %s" $group [figure $block_setup] [figure $model_setup] \
-        [figure $setup_gap] [figure $block_hold] [figure $model_hold] [figure $hold_gap] $verdict]
+    lappend rows [format "%-16s %9s %9s %9s %7s %9s %9s %9s %7s  %s" $group [figure $block_setup] \
+        [figure $plain_setup] [figure $model_setup] [figure $setup_gap] [figure $block_hold] [figure $plain_hold] \
+        [figure $model_hold] [figure $hold_gap] $verdict]
 }
 
-set table $handoff_dir/model_comparison.txt
+set table [expr {[info exists ::env(HANDOFF_TABLE)] ? $::env(HANDOFF_TABLE) : "$handoff_dir/model_comparison.txt"}]
 set target [open $table w]
 puts $target "SS timing model against the routed block, functional mode, run $::env(RUN)"
-puts $target "Worst slack in ps of the paths from or to each port group. The model may read $optimism ps better or $pessimism ps worse."
+puts $target "Worst slack in ps of the paths from or to each port group, in the block with and without its clock"
+puts $target "reconvergence credit and in the model. The model may read $interpolation ps better than the block, and"
+puts $target "$interpolation ps worse than the block without the credit."
 puts $target ""
-puts $target [format "%-16s %9s %9s %7s %9s %9s %7s" group "setup" "" "" "hold" "" ""]
-puts $target [format "%-16s %9s %9s %7s %9s %9s %7s" "" block model gap block model gap]
+puts $target [format "%-16s %9s %9s %9s %7s %9s %9s %9s %7s" group "setup" "" "" "" "hold" "" "" ""]
+puts $target [format "%-16s %9s %9s %9s %7s %9s %9s %9s %7s" "" block "no credit" model gap block "no credit" model \
+    gap]
 puts $target [join $rows "\n"]
 close $target
 puts [join $rows "\n"]
 if {$failed} {
-    error "$failed port groups of the model read more than $optimism ps better or $pessimism ps worse than the block"
+    error "$failed port groups of the model read more than $interpolation ps better than the block or worse than the block without its credit"
 }
