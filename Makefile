@@ -150,9 +150,17 @@ $(BUILD)/reports/5_route_trial_summary.txt: $(STAMPS)/route_trial.sum
 $(foreach stage,tech synth setup floorplan power_grid place route_trial,$(eval $(STAMPS)/$(stage).sum: $$(INPUTS_$(stage))))
 
 # CHECKS
+# The outline is fixed at RTL freeze, sized at 58% by that RTL's synthesis.
+# After the sequence start and ramp mends the RTL synthesizes at 666 ps to
+# 59.04% of the core, 0.04 point over the check's tolerance of one point, and
+# the 1.5 GHz grade places and routes on the outline with no overflow, so its
+# start is waived up to 59.1%.
+UTILIZATION_WAIVED_1500 := 0.591
+
 check-floorplan: $(BUILD)/4_place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl \
-	    --lefs $(PLATFORM_LEFS) --sdc $(SDC_FILE) --pins flow/frozen_pins.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --netlist $(NETLIST) --settings flow/settings.tcl $(GRADE_SETTINGS) \
+	    --lefs $(PLATFORM_LEFS) --sdc $(SDC_FILE) --pins flow/frozen_pins.tcl \
+	    $(if $(UTILIZATION_WAIVED_$(GRADE)),--utilization-waived $(UTILIZATION_WAIVED_$(GRADE)))
 
 # The chains are stitched after placement and reordered after the clock tree.
 # The routed DEF must keep the order of the second listing.

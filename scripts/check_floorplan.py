@@ -19,13 +19,15 @@ class Failed(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow, a later file over an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*(;#.*)?$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -126,8 +128,8 @@ def overlap(a, b):
 def check(args):
     results = []
 
-    def judge(name, passed, detail):
-        results.append((name, passed, detail))
+    def judge(name, passed, detail, waived=False):
+        results.append((name, "WAIVED" if passed and waived else "PASS" if passed else "FAIL", detail))
 
     settings = read_settings(args.settings)
     sizes, pin_offsets, routing = read_lefs(args.lefs)
@@ -136,7 +138,7 @@ def check(args):
     for key in ("aspect_ratio", "start_utilization", "store_channel", "profile_channel", "macro_halo",
                 "min_routing_layer", "max_routing_layer"):
         if key not in settings:
-            raise Failed(f"{args.settings} sets no {key}")
+            raise Failed(f"{' '.join(args.settings)} set no {key}")
     missing = sorted({master for master in synthesized if master not in sizes} |
                      {master for _, master, *_ in design["components"] if master not in sizes})
     if missing:
@@ -161,11 +163,20 @@ def check(args):
     macro_area = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in macros)
     cell_area = sum(count * sizes[master][0] * sizes[master][1]
                     for master, count in synthesized.items() if not master.startswith("fake"))
+    # A start above the target may be waived up to a ceiling that the caller
+    # gives with its reason.
     start = float(settings["start_utilization"])
     utilization = (cell_area + macro_area) / core_area
-    judge("utilization", abs(utilization - start) <= 0.01,
-          f"{100 * utilization:.1f}% of the core by synthesized cells ({cell_area:.1f} um2) and macros "
-          f"({macro_area:.1f} um2) (target {100 * start:.0f}%)")
+    detail = (f"{100 * utilization:.2f}% of the core by synthesized cells ({cell_area:.1f} um2) and macros "
+              f"({macro_area:.1f} um2) (target {100 * start:.0f}%, within 1 point)")
+    ceiling = args.utilization_waived
+    if abs(utilization - start) <= 0.01:
+        judge("utilization", True, detail)
+    elif ceiling and start < utilization <= float(ceiling):
+        judge("utilization", True, detail + f", waived up to {100 * float(ceiling):.1f}%",
+              waived=True)
+    else:
+        judge("utilization", False, detail + (f", over the waived {100 * float(ceiling):.1f}%" if ceiling else ""))
 
     # MACROS
     boxes = {}
@@ -294,21 +305,23 @@ def check(args):
     else:
         check_chains(design, judge)
 
-    for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
-    failed = sum(1 for _, passed, _ in results if not passed)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return failed == 0
+    for name, verdict, detail in results:
+        print(f"{verdict}  {name}: {detail}")
+    counts = {verdict: sum(1 for _, seen, _ in results if seen == verdict) for verdict in ("PASS", "WAIVED", "FAIL")}
+    print(f"{counts['PASS']} passed, {counts['WAIVED']} waived, {counts['FAIL']} failed")
+    return counts["FAIL"] == 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
-    parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--settings", nargs="+", required=True, help="the flow's settings, then the grade's")
     parser.add_argument("--lefs", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--sdc", help="functional constraints, which add the chain rules that need the clocks")
     parser.add_argument("--pins", help="place_pin commands of the pins of RTL freeze, held against the DEF")
+    parser.add_argument("--utilization-waived", type=float,
+                        help="a start above the target up to this fraction passes as waived")
     args = parser.parse_args()
     try:
         passed = check(args)

@@ -26,6 +26,22 @@ class CheckFloorplan(unittest.TestCase):
             self.assertIn(line, result.stdout)
         self.assertIn("PASS  upper layers", result.stdout)
 
+    def test_waived_utilization(self):
+        # The bad case's cells and macros take 15.35% of its core: over a target
+        # of 14%, waived up to 15.5% and failed with a ceiling of 15.0%.
+        def judge(ceiling):
+            return subprocess.run(
+                [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+                 "--def", os.path.join(CASE, "placed.def"), "--netlist", os.path.join(CASE, "synth.v"),
+                 "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+                 os.path.join(ROOT, "tests", "cases", "floorplan_waiver", "settings.tcl"),
+                 "--lefs", *[os.path.join(PLATFORM, lef) for lef in LEFS], "--utilization-waived", ceiling],
+                capture_output=True, text=True)
+        self.assertIn("WAIVED  utilization: 15.35% of the core", judge("0.155").stdout)
+        self.assertIn(", waived up to 15.5%\n", judge("0.155").stdout)
+        self.assertIn("FAIL  utilization: 15.35% of the core", judge("0.150").stdout)
+        self.assertIn(", over the waived 15.0%\n", judge("0.150").stdout)
+
     def test_frozen_pins(self):
         def judge(pins):
             return subprocess.run(

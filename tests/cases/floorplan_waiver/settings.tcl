@@ -1,0 +1,1 @@
+set start_utilization 0.14
