@@ -83,6 +83,13 @@ global_connect
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# Legalizing the repaired cells moves some of them far enough to lose the
+# setup that the repair won, so setup is repaired again on the legal
+# placement, and legalized again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 # REPORTS
