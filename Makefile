@@ -163,12 +163,15 @@ check-floorplan: $(BUILD)/4_place.def
 	    $(if $(UTILIZATION_WAIVED_$(GRADE)),--utilization-waived $(UTILIZATION_WAIVED_$(GRADE)))
 
 # The chains are stitched after placement and reordered after the clock tree.
-# The routed DEF must keep the order of the second listing.
+# The routed DEF must keep the order of the second listing. The RTL has 17,514
+# flops to chain in both grades: the START registers, the sequence jump and the
+# x2 window stage added 362 to release 1.3's 17,152.
+CHAIN_FLOPS := 17514
 .PHONY: check-chains
 check-chains: $(BUILD)/final.def
-	python3 scripts/check_scan_chains.py --def $(BUILD)/4_place.def --sdc $(SDC_FILE) --chain-flops 17152 \
+	python3 scripts/check_scan_chains.py --def $(BUILD)/4_place.def --sdc $(SDC_FILE) --chain-flops $(CHAIN_FLOPS) \
 	    --chains $(BUILD)/reports/4_place_scan_chains.txt
-	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops 17152 \
+	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops $(CHAIN_FLOPS) \
 	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 check-flow: $(BUILD)/4_place.def
@@ -178,7 +181,7 @@ check-flow: $(BUILD)/4_place.def
 check-route: $(BUILD)/final.def
 	python3 scripts/check_flow.py --reports $(BUILD)/reports --stage 7_eco --hold --routed --name $(SIGNOFF_NAME) \
 	    --logs $(BUILD)/5_cts.log $(BUILD)/6_route.log $(BUILD)/7_eco.log $(BUILD)/7_eco_report.log
-	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops 17152 \
+	python3 scripts/check_scan_chains.py --def $(BUILD)/final.def --sdc $(SDC_FILE) --chain-flops $(CHAIN_FLOPS) \
 	    --chains $(BUILD)/reports/5_cts_scan_chains.txt
 
 test-floorplan: $(PLATFORM_FILES)
