@@ -9,9 +9,11 @@ the routed database of the ECO stage, which is the layout whose DEF and GDS
 sign-off judges. The manifest in that folder gives each file with the commit
 and the run that made it (``RUN``, default ``local``).
 
-The figures below are those of release 1.2. They come from run signoff-r7, a
-``make signoff RECORD=1`` from a clean checkout of commit 36d137e, whose
-hand-off step wrote the files named here (``runs/signoff_r7.rst``).
+The figures below are those of release 1.4 at the 1.35 GHz grade. They come
+from run signoff-r8, a ``make signoff GRADE=1350 RECORD=1`` from a clean
+checkout of commit 6614157, whose hand-off step wrote the files named here.
+The metal-only trial is not run on release 1.4 (section *Metal-only ECO*),
+and its results here are those of release 1.2's layout, each with its run.
 
 Speed grades
 ------------
@@ -53,7 +55,8 @@ serves the other. The manifest names the grade in its first line.
    * - sign-off configuration, limits
      - ``signoff/prs_engine.toml``, ``prs_engine.limits.toml``
      - ``signoff/prs_engine_1500.toml``, ``prs_engine_1500.limits.toml``
-   * - metal-only trial: change file, sign-off, setup floor at SS
+   * - metal-only trial (releases 1.2 and 1.3 only): change file, sign-off,
+       setup floor at SS
      - ``eco/trial/change.eco``, ``signoff/eco_trial.toml``, +30 ps
      - ``eco/trial_1500/change.eco``, ``signoff/eco_trial_1500.toml``, 0 ps
 
@@ -105,9 +108,8 @@ The die is 277.83 x 185.22 um and the core lies eight rows (2.16 um) inside
 it on every side. Every signal pin is a 0.024 x 0.084 um shape on the die edge.
 The floorplan places the pins where the interface specification puts them, and
 the LEF check finds every one of the 172 ports on its side. The table is taken
-from ``prs_engine.lef`` of run signoff-r5, and the LEF of run signoff-r7 gives
-the same layers, pin counts and spans. Positions are along the edge, from the
-south-west corner.
+from ``prs_engine.lef`` of run signoff-r8. Positions are along the edge, from
+the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +146,14 @@ The FIFO macro stands against the west core edge at mid-height, beside the
 ingress pins, and the south pins lie west of the profile banks along the
 south-east.
 
-Both grades have exactly these pins. The 1.35 GHz grade's pin placer and
-scan stitch put them there from its own netlist. The 1.5 GHz grade's netlist
-would lead the placer elsewhere (160 of 172 pins moved in run grade-1500-r2),
-so its floorplan places each pin from ``flow/frozen_pins.tcl``, which
-``scripts/frozen_pins.py`` wrote from the routed DEF of release 1.2, and its
-scan stitch leaves the scan pins there. ``make check-floorplan`` holds every
-grade's placed DEF to that file.
+Both grades have exactly these pins. A netlist other than release 1.2's
+would lead the pin placer elsewhere (160 of 172 pins moved in run
+grade-1500-r2), so the floorplan of each grade places every pin from
+``flow/frozen_pins.tcl``, which ``scripts/frozen_pins.py`` wrote from the
+routed DEF of release 1.2, and the scan stitch leaves the scan pins there.
+``make check-floorplan`` holds every grade's placed DEF to that file. In run
+signoff-r8 each of the 172 signal pins of ``prs_engine.lef`` lies where that
+file puts it.
 
 Supplies
 --------
@@ -171,11 +174,11 @@ the chip's own drop up to the strap ends comes on top of it within the 3%
      - block's static drop
      - share of the chip's 3% budget
    * - VDD
-     - 18.3 mV, 2.62% (estimate, run signoff-r7)
-     - 87%
+     - 18.7 mV, 2.665% (estimate, run signoff-r8)
+     - 89%
    * - VSS
-     - 14.0 mV, 2.01% (estimate, run signoff-r7)
-     - 67%
+     - 14.3 mV, 2.046% (estimate, run signoff-r8)
+     - 68%
 
 Clocks
 ------
@@ -208,10 +211,10 @@ Clocks
 from a gate of its own, enabled with the divider's enable, so it has the
 waveform of ``half_clk`` and times the report link at its pin. The report
 link's budgets are 740 ps (input and output delay, most) against ``rpt_clk``
-at the pin. On the routed layout at SS the block meets them with 124.9 ps of
-setup and 217.1 ps of hold slack from ``rpt_ready``, and 259.6 ps of setup and
-77.1 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
-signoff-r7, ``model_comparison.txt``). Hold at FF is judged by sign-off.
+at the pin. On the routed layout at SS the block meets them with 74.8 ps of
+setup and 258.2 ps of hold slack from ``rpt_ready``, and 285.3 ps of setup and
+77.9 ps of hold slack to ``rpt_valid``, ``rpt_last`` and ``rpt_data`` (run
+signoff-r8, ``model_comparison.txt``). Hold at FF is judged by sign-off.
 
 In shift mode the test enable holds the report gate open, and
 ``rpt_clk`` is the scan clock forwarded. The ``fe_clk`` tree is delayed inside
@@ -277,9 +280,10 @@ with the helper on the routed database at each corner and writes every port
 delay out as a number: the budget, plus the arrival of the clock at the
 helper's reference register (late for a maximum input and a minimum output,
 early otherwise), less the reconvergence credit of the port's worst path. Each
-file therefore gives the block's own port slack at its corner. At SS and in
-shift mode every port group's worst setup and hold slack equals that of the
-block's SDC within 0.001 ps. The reference arrivals were:
+file therefore gives the block's own port slack at its corner. On the layout
+of run signoff-r8, every port group's worst setup and hold slack at SS, in
+functional and in shift mode, equals that of the block's SDC within 0.001 ps.
+The reference arrivals of that run were:
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +293,17 @@ block's SDC within 0.001 ps. The reference arrivals were:
      - TT
      - FF
    * - ``fe_clk``
-     - 318.7 to 362.5 ps
-     - 237.0 to 269.1 ps
-     - 188.8 to 213.8 ps
+     - 321.5 to 366.7 ps
+     - 238.5 to 270.7 ps
+     - 189.4 to 214.4 ps
    * - ``core_clk``
-     - 303.5 to 353.3 ps
-     - 228.6 to 264.7 ps
-     - 185.7 to 215.8 ps
+     - 300.2 to 352.0 ps
+     - 229.4 to 264.5 ps
+     - 188.3 to 216.9 ps
    * - scan clock
-     - 303.2 to 353.1 ps
-     - 228.8 to 264.0 ps
-     - 185.6 to 215.2 ps
+     - 301.9 to 350.0 ps
+     - 228.4 to 265.8 ps
+     - 187.8 to 217.9 ps
 
 These numbers hold for this layout only. A new layout gets new files from
 ``make handoff``.
@@ -324,91 +328,108 @@ optimistic model hides a miss at the top, and 5 ps covers the error of
 interpolating the model's tables. The model cannot take the credit (below).
 ``make handoff-compare-bad`` feeds the comparison three doctored block tables
 from ``tests/cases/handoff_compare_bad/`` and passes only if each fails. Run
-signoff-r7 gave, in ps:
+signoff-r8 gave, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - setup, block
+     - setup, block without credit
      - setup, model
      - hold, block
+     - hold, block without credit
      - hold, model
      - verdict
    * - ingress inputs
-     - 1843.8
-     - 1843.8
-     - 55.2
-     - 55.2
+     - 1827.4
+     - 1827.4
+     - 1827.4
+     - 33.2
+     - 33.2
+     - 33.1
      - pass
    * - ingress outputs
-     - 1881.8
-     - 1881.2
-     - 170.5
-     - 170.2
+     - 1921.8
+     - 1889.6
+     - 1921.1
+     - 138.8
+     - 106.6
+     - 138.5
      - pass
    * - report inputs
-     - 124.9
-     - 124.4
-     - 217.1
-     - 196.4
+     - 74.8
+     - 50.3
+     - 71.3
+     - 258.2
+     - 233.7
+     - 233.2
      - pass
    * - report outputs
-     - 259.6
-     - 237.1
-     - 77.1
-     - 55.1
+     - 285.3
+     - 260.8
+     - 259.0
+     - 77.9
+     - 53.4
+     - 52.0
      - pass
    * - scan inputs
-     - 67.4
-     - 70.3
-     - 53.2
-     - 49.7
+     - 75.5
+     - 75.5
+     - 78.6
+     - 45.3
+     - 45.3
+     - 41.5
      - pass
    * - scan outputs
-     - 43.6
-     - 39.4
-     - 61.4
-     - 64.2
+     - 93.1
+     - 73.4
+     - 88.7
+     - 54.3
+     - 40.5
+     - 57.3
      - pass
    * - reset inputs
-     - 615.8
-     - 904.8
+     - 627.3
+     - 627.3
+     - 917.3
+     - none
      - none
      - none
      - not judged
 
 Two limits of the models show here:
 
-* The report link reads about 21 to 23 ps more pessimistic in the model, but
-  for setup from ``rpt_ready``, where the two agree within 0.5 ps. The
-  block takes a reconvergence credit between the ``half_clk`` launch and
-  ``rpt_clk`` at the port, whose paths share the ``core_clk`` tree up to the
-  two gates. The model holds these as separate arcs and cannot give the
-  credit.
-* The reset ports read 289 ps better in the model. Their bound ignores clock
+* The report link reads 25.0 to 26.3 ps more pessimistic in the model, but
+  for setup from ``rpt_ready``, where the model lies 3.5 ps under the block.
+  The block takes a reconvergence credit of 24.5 ps between the ``half_clk``
+  launch and ``rpt_clk`` at the port, whose paths share the ``core_clk`` tree
+  up to the two gates. The model holds these as separate arcs and cannot give
+  the credit. In the other three report-link columns it reads 0.5 to 1.8 ps
+  under the block without the credit.
+* The reset ports read 290.0 ps better in the model. Their bound ignores clock
   latency, but the model's arcs at the reset synchronizers carry the block's
   own clock latency. The row is shown and not judged, and the reset ports
   have no hold check. Paths from the reset ports must be timed with the
-  block's own SDC and netlist, where they meet the 740 ps bound with 615.8 ps
+  block's own SDC and netlist, where they meet the 740 ps bound with 627.3 ps
   to spare.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,072 flops (17,152 in all), stitched by
-location after global placement. Every chain begins and ends on a ``core_clk``
-flop, so in functional mode every scan port is timed against ``core_clk``
-alone. The 170 ``fe_clk`` flops form one segment inside chain 0, with a lockup
-latch (``scan_lockup_0_0``, ``scan_lockup_0_1``) on the way in and on the way
-out. The three flops with an asynchronous clear take their scan input through
-a multiplexer, and their clear is held off while ``scan_en`` is high. The
-tester drives one 100 MHz clock into both clock ports, holds ``scan_en`` high
-and both reset ports high while the chains shift. ``scan_en`` also holds every
-clock gate open. A chain load takes 1,072 shift cycles, 10.7 us at 100 MHz.
-In functional mode ``scan_en`` must be held low, and the scan ports carry no
-meaning. ``scan_out`` is tied low in the RTL and driven by the last flop of
-each chain in the layout.
+The block has 16 scan chains, ten of 1,095 flops and six of 1,094 (17,514 in
+all, run signoff-r8), stitched by location after global placement. Every chain
+begins and ends on a ``core_clk`` flop, so in functional mode every scan port
+is timed against ``core_clk`` alone. The 170 ``fe_clk`` flops form one segment
+inside chain 0, with a lockup latch (``scan_lockup_0_0``, ``scan_lockup_0_1``)
+on the way in and on the way out. The three flops with an asynchronous clear
+take their scan input through a multiplexer, and their clear is held off while
+``scan_en`` is high. The tester drives one 100 MHz clock into both clock
+ports, holds ``scan_en`` high and both reset ports high while the chains
+shift. ``scan_en`` also holds every clock gate open. A chain load takes 1,095
+shift cycles, 10.95 us at 100 MHz. In functional mode ``scan_en`` must be held
+low, and the scan ports carry no meaning. ``scan_out`` is tied low in the RTL
+and driven by the last flop of each chain in the layout.
 
 Keep-outs and neighbours
 ------------------------
@@ -428,24 +449,21 @@ to:
 Spare cells
 -----------
 
-From release 1.2 the base layout carries spare cells, so that a late logic
-change can be made in the metal layers alone. The figures of this section are
-those of the base with spare cells built in run eco-trial-r0, not of release
-1.1. Runs signoff-r6 and signoff-r7 rebuilt the same layout from clean
-checkouts (the same ``final.def``, byte for byte). That base holds 1,944
-spare cells (273.6 um2) in 100 islands beside
-98,260 placed instances without macros and spares, and it signed off with
-+40.1 ps of functional setup at SS and +9.2 ps of hold at FF. Of the
-islands, 78 lie on a lattice aligned with the M5 strap gaps and 22 were added
-where a macro or a row end pushed a lattice island away. The 44 islands near
-the ingress and configuration units carry an extra NAND2, as the placement
-stage of that run reports. The composition, the reaches and each unit's likely changes are kept in
+The base layout carries spare cells, so that a late logic change can be made
+in the metal layers alone. The base of run signoff-r8 holds 1,946 spare cells
+(273.75 um2) in 100 islands beside 100,797 placed instances without macros and
+spares, and it signed off with +49.7 ps of functional setup at SS and
++9.7 ps of hold at FF. Of the islands, 78 lie on a lattice aligned with
+the M5 strap gaps and 22 were added where a macro or a row end pushed a
+lattice island away. The 46 islands near the ingress and configuration units
+carry an extra NAND2, as the placement stage of that run reports. The
+composition, the reaches and each unit's likely changes are kept in
 ``flow/spares.json``, which the placement and the spare check both read.
 
 .. image:: images/spare_islands.png
    :alt: spare islands with their reach over the placement
 
-The spare islands (black) of the base with spare cells, each with its 20 um
+The spare islands (black) of the base of run signoff-r8, each with its 20 um
 reach, over the placement.
 
 Composition
@@ -469,7 +487,7 @@ All are cells of the ``_ASAP7_75t_L`` (LVT) library.
      - 1
      - drives the load of a new net
    * - ``NAND2x1``
-     - 1 (2 in 44 islands)
+     - 1 (2 in 46 islands)
      - decodes and the all-ones term of a saturating counter
    * - ``NOR2x1``
      - 1
@@ -590,7 +608,8 @@ saturation needs ten NAND2 gates, where three islands give nine, so each
 island within 42 um (the mapping reach and 2 um) of an ingress or
 configuration cell takes the extra NAND2. ``make check-spares`` measures this
 on the placed and on the routed DEF, and it passed on the base of run
-eco-trial-r0.
+signoff-r8, where every unit has at least three complete islands within the
+mapping reach of each of its cells.
 
 Reaches
 ~~~~~~~
@@ -601,7 +620,8 @@ Two reaches are kept, both as Manhattan distances:
   complete island. The islands are laid on diamonds of 17.92 um radius, which
   cover the plane, and each row site must lie within 19.5 um of an island
   centre. The margin below 20 um covers the 1 um sampling step and the
-  legalizer's moves.
+  legalizer's moves. On the routed base of run signoff-r8 the farthest of the
+  91,908 logic cells lies 19.3 um from a complete island.
 * The mapping reach, 40 um, from a spare's centre to each point of the gate
   that it takes, where a base net counts at its nearest cell.
 
@@ -677,16 +697,16 @@ the spare takes the one whose detour through it is shortest. It takes the
 hop's scan data net on ``SI`` and the next flop's ``SE`` net, and the next
 flop's ``SI`` moves onto the spare's ``QN``.
 
-Each added flop therefore lengthens a different chain by one, and the chains
-stay within one flop of each other (1,072 and 1,073). A change with more
-flops than there are chains is refused (``make eco-map-bad`` holds a case of
-17 flops). The stitch rules still hold for such a hop. Both neighbours are
-clocked from the same leaf, so the hop keeps its clock and edge and needs no
-lockup latch. The hop lies inside a chain, so the chain ends, the scan ports
-and pins, the ``fe_clk`` segment and the latches' neighbours stay as they
-were. ``QN`` drives ``SI`` as in the other hops, with no inverter between,
-and the spare is a plain scan flop, which may follow a synchronizer's first
-stage.
+Each added flop therefore lengthens a different chain by one, and no chain
+grows by more than one flop (on release 1.2's base the trial's chains held
+1,072 and 1,073 flops). A change with more flops than there are chains is
+refused (``make eco-map-bad`` holds a case of 17 flops). The stitch rules
+still hold for such a hop. Both neighbours are clocked from the same leaf, so
+the hop keeps its clock and edge and needs no lockup latch. The hop lies
+inside a chain, so the chain ends, the scan ports and pins, the ``fe_clk``
+segment and the latches' neighbours stay as they were. ``QN`` drives ``SI`` as
+in the other hops, with no inverter between, and the spare is a plain scan
+flop, which may follow a synchronizer's first stage.
 
 The mapping writes the trial's own chain listing
 (``reports/metal_eco_scan_chains.txt`` in ``ECO_BUILD``), in the format of
@@ -697,12 +717,13 @@ if the listing does not give the hop's first flop right before it. This
 listing, not the base's, goes to the tester with a trial layout.
 
 ``make eco-trial-chains`` runs the chain check on the trial's ``final.def``
-against that listing, with the spares of the mapping report as used and
-17,152 plus ``ECO_ADDED_REGISTERS`` scan flops. ``make eco-trial-scan-shift``
-runs the shift simulation of the trial's ``final.odb`` with the same listing.
-The shift simulation checks each chain's length and polarity only, so a new
-flop listed at another hop of its own chain passes it. The chain check's
-listing rule catches that case.
+against that listing, with the spares of the mapping report as used and 17,152
+plus ``ECO_ADDED_REGISTERS`` scan flops (17,152 is the count of the release
+1.2 and 1.3 netlists). ``make eco-trial-scan-shift`` runs the shift simulation
+of the trial's ``final.odb`` with the same listing. The shift simulation
+checks each chain's length and polarity only, so a new flop listed at another
+hop of its own chain passes it. The chain check's listing rule catches that
+case.
 
 Metal-only ECO
 --------------
@@ -710,11 +731,20 @@ Metal-only ECO
 A metal-only change rewires free spare cells of a signed-off base layout. No
 cell is added, removed, moved or resized, so only the metal and via layers
 change. A change is written twice: as a patch to the RTL, which gives the
-reference, and as a gate-level change file that the mapping reads. The stage has scripts, targets and a build folder of its own,
-reads the base build and writes nothing into it. It never runs or edits the
-base's hold ECO (``flow/eco.tcl``), and the base's ``final.def`` and
-``7_eco.odb`` are only read. The tools of each step are given in
-``tools/README.rst``.
+reference, and as a gate-level change file that the mapping reads. The stage
+has scripts, targets and a build folder of its own, reads the base build and
+writes nothing into it. It never runs or edits the base's hold ECO
+(``flow/eco.tcl``), and the base's ``final.def`` and ``7_eco.odb`` are only
+read. The tools of each step are given in ``tools/README.rst``.
+
+The trial change of each grade (``eco/trial/change.eco`` and
+``eco/trial_1500/change.eco``) names cells of the netlists of release 1.2
+(1.35 GHz) and release 1.3 (1.5 GHz). The trial is therefore not run on
+release 1.4. Its targets stay in the Makefile, outside ``make signoff`` and
+``make ci``, and are run at commit ``bf15469`` on the layouts of those
+releases. The unit tests of its scripts run with ``make eco-tests``. The
+trial's figures in this section are results on those layouts, each with the
+run that made it.
 
 Running a change
 ~~~~~~~~~~~~~~~~
@@ -841,10 +871,13 @@ What the stage checks
   must reach a pin about 150 um away, a NAND3, a NAND2 bound to an island
   60 um away, and 17 flops for 16 chains) and fails unless each is refused
   with its reason.
-* The changed nets are routed on M2 to M5. Above M5 the held nets' V6 cuts
+* The changed nets are routed from M2 up to a top layer set by grade: M5 at
+  1.35 GHz and M7 at 1.5 GHz. On release 1.2's base the held nets' V6 cuts
   stand as close as 0.13 um apart near x = 75 um, and two trials routed on
   M2 to M7 left the same V6 cut spacing violation there against a held via,
-  which the router cannot move.
+  which the router cannot move. On release 1.3's base the wider M5 straps
+  crowd M4 around the header error counter, and M2 to M5 left 148 router
+  violations where M2 to M7 left none.
 * A global route that overflows, router violations, and antenna violations
   left after three rounds of metal jumpers and rerouting stop the stage.
   Antennas are mended with jumpers only, since no cell may be added.
@@ -866,8 +899,8 @@ than 0.1 ps. The floors are those of sign-off, +30 ps of setup at SS and
 +7.5 ps of hold at each corner, in both modes. The step fails on a violation,
 on changed held wiring or on a missed floor, and the report stays in place.
 
-``make ci`` runs ``check-spares``, the mapping's bad cases and the trial's
-mapping and global route on the base it builds.
+``make ci`` runs ``check-spares`` on the base it builds. The mapping's bad
+cases and the trial's steps are not part of it.
 
 Sign-off of a trial
 ~~~~~~~~~~~~~~~~~~~
@@ -900,22 +933,22 @@ window and further where a wide shape crosses its edge.
 windows, and then the windows and the nets that no draw judged. The target
 fails when a draw's DRC does not pass, when a draw's report or window files
 are missing or were made from another DEF or GDS, and when a window of a
-changed net is left unjudged after the last seed. On the trial a draw took
-37 minutes at ``-j 4`` (4 of them in the comparison of the GDS with the
-database, which each seed repeats, and 31 in the deck) and left 1.6 GB in
-its folder.
+changed net is left unjudged after the last seed. On the 1.35 GHz trial of
+release 1.2 a draw took 37 minutes at ``-j 4`` (4 of them in the comparison
+of the GDS with the database, which each seed repeats, and 31 in the deck)
+and left 1.6 GB in its folder.
 
 What the trial showed
 ~~~~~~~~~~~~~~~~~~~~~
 
-The trial change stops ``HEADER_ERRORS`` at 0xFFFF and reads a sticky
-overflow bit as its bit 16. The base's enable and hold terms into the
-counter have only 47 ps of setup slack at SS, and the nearest islands lie 12
-to 25 um from the counter, so a gate in series with them costs more than
-the 17 ps above the floor. The committed change therefore stops the counter
-through its increment: a registered full flag, set on a header error at
-0xFFFE, masks q0 at the root of the carry chain and in bit 1's increment and
-turns bit 0's increment into q0.
+The 1.35 GHz trial change stops ``HEADER_ERRORS`` at 0xFFFF and reads a sticky
+overflow bit as its bit 16. On release 1.2's base the enable and hold terms
+into the counter have only 47 ps of setup slack at SS, and the nearest islands
+lie 12 to 25 um from the counter, so a gate in series with them costs more
+than the 17 ps above the floor. The committed change therefore stops the
+counter through its increment: a registered full flag, set on a header error
+at 0xFFFE, masks q0 at the root of the carry chain and in bit 1's increment
+and turns bit 0's increment into q0.
 
 In run eco-trial-r1 (inside the record run signoff-r7) its 30 gates and 2
 flops went onto spares of 8 islands, 14 of them bound to island i012 beside
