@@ -60,3 +60,4 @@ release-1.3,0853481,sign-off (whole; release bars),35.1,0,9.7 (FF),,0,0,14469,99
 eco-trial-1500-r1,ecef808,metal-only ECO (trial; stage),15.9,0,9.9 (FF),,0,0,,,"on the base of signoff-1500-r1 in the main checkout; 31 gates and 2 flops; 66 nets rerouted on M2 to M7, 0 router violations; behaviour, chain check and shift pass; sign-off and DRC draws not run"
 mends-r1,6fe813e,bench (RTL),,,,,,,,,"sequence start above point A and the ramp of a running profile; bench run start_prb_seed fails on c9dc4d9 (beat 3) and with the old ramp (beat 89), passes on the mended RTL; coverage 99.5/99.1%, mutants 29 of 30"
 relayout-r1,0aae991,sign-off (whole; 1.35 GHz),44.4,0,9.8 (FF),,,0,15119,101912,"both grades with the mended RTL at THREADS=7; 1.35 GHz SIGNOFF PASS with 28 checks, handoff model comparison failed; placement gate -11.5 ps; chain count; 1.5 GHz VT floor error and floorplan utilization 59.04%; all fixed before release 1.4"
+signoff-r8,6614157,sign-off (whole),49.7,0,9.7 (FF),,0,0,14772,100797,"release 1.4, 1.35 GHz: make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; project steps 8 of 8; IR 2.665%; 56 min at -j 10"
