@@ -123,7 +123,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/spare_cells.tcl flow/
 INPUTS_setup = $(LAYOUT_SCRIPTS) flow/setup.tcl $(NETLIST)
 INPUTS_floorplan = $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/frozen_pins.tcl flow/scan_swap.tcl $(BUILD)/1_setup.odb
 INPUTS_power_grid = $(LAYOUT_SCRIPTS) flow/power_grid.tcl flow/ir_drop.tcl $(BUILD)/2_floorplan.odb
-INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_insert.tcl flow/report.tcl flow/checks.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
+INPUTS_place = $(LAYOUT_SCRIPTS) flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/spare_insert.tcl flow/report.tcl flow/checks.tcl flow/ir_drop.tcl flow/picture.tcl $(BUILD)/3_power_grid.odb
 INPUTS_route_trial = $(LAYOUT_SCRIPTS) flow/route_trial.tcl flow/report.tcl $(BUILD)/4_place.odb
 
 setup: $(BUILD)/1_setup.odb
@@ -259,7 +259,7 @@ clean:
 
 # CLOCK TREE AND ROUTING
 .PHONY: cts route eco
-INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
+INPUTS_cts = $(LAYOUT_SCRIPTS) flow/cts.tcl flow/port_buffers.tcl flow/scan_reorder.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/4_place.def
 INPUTS_route = $(LAYOUT_SCRIPTS) flow/route.tcl flow/extract.tcl flow/report.tcl flow/clock_report.tcl flow/checks.tcl $(BUILD)/5_cts.odb
 
 cts: $(BUILD)/5_cts.odb
@@ -341,7 +341,8 @@ check-gating: $(ROUTED_DEF)
 	    --figures $(FIGURES)
 
 check-cells: $(ROUTED_DEF)
-	python3 scripts/check_cells.py --def $(ROUTED_DEF) --netlist $(NETLIST) --lefs $(PLATFORM_LEFS) --figures $(FIGURES)
+	python3 scripts/check_cells.py --def $(ROUTED_DEF) --netlist $(NETLIST) --lefs $(PLATFORM_LEFS) --figures $(FIGURES) \
+	    $(if $(UTILIZATION_WAIVED_$(GRADE)),--utilization-waived $(UTILIZATION_WAIVED_$(GRADE)))
 
 # Reach and capacity of the spare islands on the placed and the routed layout,
 # with the mapping reach derived from the slow corner of the weakest spares

@@ -203,6 +203,10 @@ repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_blocked
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# Repair may take out a port's buffer, which sign-off wants at every port.
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports $block $port_buffer
 global_connect
 
 # DETAILED PLACEMENT

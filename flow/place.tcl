@@ -46,23 +46,8 @@ source $::env(FLOW_DIR)/spare_insert.tcl
 # inputs have been joined to their chains. The buffer command leaves out the
 # forwarded rpt_clk, so it gets one here by hand.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk fe_clk}} {
-        continue
-    }
-    set buffered 1
-    foreach term [$net getITerms] {
-        if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
-            set buffered 0
-        }
-    }
-    if {!$buffered} {
-        set name port_[regsub -all {[^A-Za-z0-9_]} [$port getName] _]
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name $name -net_name $name
-        puts "Port [$port getName] buffered by hand"
-    }
-}
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports $block $port_buffer
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -90,6 +75,11 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
+
+# Repair may take out a port's buffer, which sign-off wants at every port.
+if {[buffer_bare_ports $block $port_buffer]} {
+    detailed_placement
+}
 check_placement -verbose
 
 # REPORTS
