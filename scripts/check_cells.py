@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter
 
-from figures import DEFAULT, Failed, record, report
+from figures import DEFAULT, WAIVED, Failed, record, report
 from layout_files import components, read_lefs, read_verilog, split_sections
 
 # Physical cells that carry no logic
@@ -16,8 +16,8 @@ SPARE = "spare_"
 def check(args):
     results = []
 
-    def judge(name, passed, detail):
-        results.append((name, passed, detail))
+    def judge(name, passed, detail, waived=False):
+        results.append((name, WAIVED if passed and waived else passed, detail))
 
     masters, _, _ = read_lefs(args.lefs)
     design = split_sections(args.def_file)
@@ -55,10 +55,17 @@ def check(args):
             max(row[3] for row in design["rows"]), max(row[2] for row in design["rows"]) + height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    judge("starting utilization", abs(utilization - args.utilization) <= args.tolerance,
-          f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core by synthesized cells "
-          f"({cell_area:.1f} um2) and macros ({macro_area:.1f} um2), target {args.utilization:g}% "
-          f"within {args.tolerance:g} points")
+    detail = (f"{utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core by synthesized cells "
+              f"({cell_area:.1f} um2) and macros ({macro_area:.1f} um2), target {args.utilization:g}% "
+              f"within {args.tolerance:g} points")
+    ceiling = args.utilization_waived
+    if abs(utilization - args.utilization) <= args.tolerance:
+        judge("starting utilization", True, detail)
+    elif ceiling is not None and args.utilization < utilization <= 100.0 * ceiling:
+        judge("starting utilization", True, detail + f", waived up to {100.0 * ceiling:.1f}%", waived=True)
+    else:
+        judge("starting utilization", False,
+              detail + (f", over the waived {100.0 * ceiling:.1f}%" if ceiling is not None else ""))
     return results, {"slvt_share_pct": round(share, 2), "start_utilization_pct": round(utilization, 2),
                      "spare_cells": len(spares)}
 
@@ -71,6 +78,8 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="percent of cells")
     parser.add_argument("--utilization", type=float, default=58.0, help="percent of the core")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the utilization")
+    parser.add_argument("--utilization-waived", type=float,
+                        help="a start above the target up to this fraction passes as waived")
     parser.add_argument("--figures", default=DEFAULT)
     args = parser.parse_args()
     try:

@@ -28,9 +28,15 @@ def record(path, figures):
         os.replace(path + ".new", path)
 
 
+WAIVED = "WAIVED"
+
+
 def report(results):
+    """Prints each result; a result passed as WAIVED counts apart from the rest."""
     for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        verdict = "WAIVED" if passed == WAIVED else "PASS" if passed else "FAIL"
+        print(f"{verdict}  {name}: {detail}")
     failed = sum(1 for _, passed, _ in results if not passed)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    waived = sum(1 for _, passed, _ in results if passed == WAIVED)
+    print(f"{len(results) - failed - waived} passed, " + (f"{waived} waived, " if waived else "") + f"{failed} failed")
     return failed == 0

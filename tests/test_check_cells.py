@@ -30,6 +30,20 @@ class CheckCells(unittest.TestCase):
             with open(figures) as handle:
                 self.assertEqual(json.load(handle)["slvt_share_pct"], 75.0)
 
+    def test_waived_utilization(self):
+        # The bad case takes 1.62% of its core: over a target of 0.5%, waived
+        # up to 2% and failed with a ceiling of 1.6%.
+        with tempfile.TemporaryDirectory() as folder:
+            figures = os.path.join(folder, "figures.json")
+            def judge(ceiling):
+                return subprocess.run(
+                    [sys.executable, os.path.join(ROOT, "scripts", "check_cells.py"), "--def",
+                     os.path.join(CASE, "placed.def"), "--netlist", os.path.join(CASE, "synth.v"), "--lefs", *LEFS,
+                     "--figures", figures, "--utilization", "0.5", "--utilization-waived", ceiling],
+                    capture_output=True, text=True)
+            self.assertIn("WAIVED  starting utilization", judge("0.02").stdout)
+            self.assertIn("FAIL  starting utilization", judge("0.016").stdout)
+
     def test_spares_are_left_out_of_the_share(self):
         with tempfile.TemporaryDirectory() as folder:
             with open(os.path.join(CASE, "placed.def")) as handle:
