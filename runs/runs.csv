@@ -61,3 +61,4 @@ eco-trial-1500-r1,ecef808,metal-only ECO (trial; stage),15.9,0,9.9 (FF),,0,0,,,"
 mends-r1,6fe813e,bench (RTL),,,,,,,,,"sequence start above point A and the ramp of a running profile; bench run start_prb_seed fails on c9dc4d9 (beat 3) and with the old ramp (beat 89), passes on the mended RTL; coverage 99.5/99.1%, mutants 29 of 30"
 relayout-r1,0aae991,sign-off (whole; 1.35 GHz),44.4,0,9.8 (FF),,,0,15119,101912,"both grades with the mended RTL at THREADS=7; 1.35 GHz SIGNOFF PASS with 28 checks, handoff model comparison failed; placement gate -11.5 ps; chain count; 1.5 GHz VT floor error and floorplan utilization 59.04%; all fixed before release 1.4"
 signoff-r8,6614157,sign-off (whole),49.7,0,9.7 (FF),,0,0,14772,100797,"release 1.4, 1.35 GHz: make signoff RECORD=1 from a clean checkout with the lock beside it; SIGNOFF PASS with 28 checks; project steps 8 of 8; IR 2.665%; 56 min at -j 10"
+signoff-1500-r2,ea2b9e2,sign-off (whole),36.9,0,9.9 (FF),,0,0,14988,104223,"release 1.4, 1.5 GHz: make signoff GRADE=1500 RECORD=1 in the clone of signoff-r8 pulled to ea2b9e2; SIGNOFF FAIL: clocks (slew 60.99 ps at TT on 11 config register clock pins, limit 60); 27 groups passed; project steps 8 of 8; figures not taken as the record"
