@@ -65,6 +65,12 @@ block and 0.5 to 1.8 ps worse than the block without the credit. Routed
 equivalence with the RTL: EQUIVALENT. Shift simulation: 16 chains, 17,514
 flops, 0 wrong bits.
 
+Commit ``ea2b9e2`` builds the same layout: its port re-buffering and the
+cell check's waiver change nothing for this grade, and in the clone of this
+run ``make gds`` at ``ea2b9e2`` rebuilt placement and the clock tree
+byte for byte, so the later stages stood (``final.def`` SHA-256
+``c00fba253a4d5233...``).
+
 Not run
 -------
 
