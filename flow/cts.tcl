@@ -156,6 +156,51 @@ proc register_mean {clock corner} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LEAF DRIVE
+# A tree buffer whose register clock pins read over the target at the slow
+# corner takes the next larger buffer of the list, until every pin is under it
+# or the buffer is the largest. Each round times the tree again.
+proc leaf_drive_misses {} {
+    set worst {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $::clock_pin_slew_target} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            error "Leaf drive: [get_full_name $pin] reads [format %.1f $slew] ps at SS and its net has no driving pin"
+        }
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+            dict set worst $name $slew
+        }
+    }
+    return $worst
+}
+set leaf_swaps 0
+for {set round 0} {$round < [llength $clock_buffers]} {incr round} {
+    set misses [leaf_drive_misses]
+    set swapped 0
+    dict for {name slew} $misses {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $clock_buffers $master]
+        if {![string match clkbuf_* $name] || $size < 0 || $size == [llength $clock_buffers] - 1} {
+            puts [format "Leaf drive: %s (%s) keeps its size, its pins read %.1f ps at SS" $name $master $slew]
+            continue
+        }
+        set larger [lindex $clock_buffers [expr {$size + 1}]]
+        puts [format "Leaf drive: %s %s -> %s, its pins read %.1f ps at SS" $name $master $larger $slew]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr swapped
+    }
+    if {!$swapped} break
+    incr leaf_swaps $swapped
+    estimate_parasitics -placement
+}
+puts [format "Leaf drive: %d buffer sizes raised, %d drivers over %.1f ps at SS" \
+    $leaf_swaps [dict size [leaf_drive_misses]] $clock_pin_slew_target]
+
 set fe_port_net [[[$block findBTerm fe_clk] getNet] getName]
 set delay_buffers 0
 while {[register_mean core_clk slow] - [register_mean fe_clk slow] > $clock_balance_tolerance} {

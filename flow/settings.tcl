@@ -154,9 +154,19 @@ set vt_hold_guard 2 ;# ps over the hold margin within which a hold path keeps it
 set macro_clock_lead_levels 1 ;# tree buffers that an SRAM clock pin may skip
 set clock_max_skew 30
 # At 70 ps the leaves drive larger clusters, a quarter fewer tree buffers than
-# at 50 ps. Register clock pins stay under 60 ps at SS, and so under sign-off's
+# at 50 ps. The leaf drive below keeps register clock pins under sign-off's
 # 60 ps at typical.
 set clock_max_slew 70
+# The tree builder met its aim on the 1.5 GHz grade with leaves of 52 to 59
+# register clock pins behind BUFx8, which read up to 62.9 ps at SS on the
+# placement's estimate and 61.0 ps at typical in sign-off, against its 60 ps
+# (run signoff-1500-r2). A tree buffer whose register clock pins read over
+# this target at SS on the estimate takes the next size of the buffer list.
+# Run leaf-drive-r1 raised 29 leaves of that grade, and its routed clock pins
+# read 48.1 ps at most at typical; the synthesized clock gates that drive
+# registers directly keep their size (up to 63.4 ps on the estimate there).
+# The 1.35 GHz grade's tree reads 55.5 ps at most and keeps every size.
+set clock_pin_slew_target 58 ;# ps at SS on placement estimates
 
 # DESIGN REPAIR
 # Slew and capacitance are repaired with a margin on the estimates, since the
