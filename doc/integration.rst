@@ -49,6 +49,9 @@ serves the other. The manifest names the grade in its first line.
    * - SRAM power for IR (256x128, 256x64, FIFO)
      - 3.0, 2.0, 1.0 mW
      - 3.34, 2.23, 1.0 mW
+   * - static IR drop of release 1.4, VDD and VSS (estimate)
+     - 18.7 mV (2.665%) and 14.3 mV (2.046%), run signoff-r8
+     - 19.4 mV (2.765%) and 14.9 mV (2.123%), run signoff-1500-r3
    * - build folder, views
      - ``build/flow/``, ``build/flow/handoff/``
      - ``build/flow_1500/``, ``build/flow_1500/handoff/``

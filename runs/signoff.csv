@@ -21,21 +21,21 @@ prs_engine,timed_endpoints,75735
 prs_engine,wire_length_um,974524
 prs_engine_1500,bench_full_end_ns,18465.8
 prs_engine_1500,bench_full_start_ns,2429.9
-prs_engine_1500,bench_idle_end_ns,101824
-prs_engine_1500,bench_idle_start_ns,97756.5
-prs_engine_1500,bench_report_interval_cycles,29088
+prs_engine_1500,bench_idle_end_ns,101841
+prs_engine_1500,bench_idle_start_ns,97773.8
+prs_engine_1500,bench_report_interval_cycles,29094
 prs_engine_1500,bench_transform_cycles,26728
-prs_engine_1500,cell_area_um2,14469.1
+prs_engine_1500,cell_area_um2,15029.8
 prs_engine_1500,core_area_um2,49478
 prs_engine_1500,die_area_um2,51459.7
 prs_engine_1500,die_aspect,1.5
 prs_engine_1500,excepted_endpoints,60
 prs_engine_1500,exceptions,10
-prs_engine_1500,hold_slack_ns,0.00965
+prs_engine_1500,hold_slack_ns,0.009701
 prs_engine_1500,max_delays_ns,10.666
 prs_engine_1500,period_ns,0.666
-prs_engine_1500,power_mw,106.004
-prs_engine_1500,setup_slack_ns,0.035122
-prs_engine_1500,synth_cells,80400
-prs_engine_1500,timed_endpoints,74239
-prs_engine_1500,wire_length_um,1.00633e+06
+prs_engine_1500,power_mw,105.029
+prs_engine_1500,setup_slack_ns,0.038018
+prs_engine_1500,synth_cells,84185
+prs_engine_1500,timed_endpoints,75735
+prs_engine_1500,wire_length_um,1.02576e+06
