@@ -64,3 +64,5 @@ signoff-r8,6614157,sign-off (whole),49.7,0,9.7 (FF),,0,0,14772,100797,"release 1
 signoff-1500-r2,ea2b9e2,sign-off (whole),36.9,0,9.9 (FF),,0,0,14988,104223,"release 1.4, 1.5 GHz: make signoff GRADE=1500 RECORD=1 in the clone of signoff-r8 pulled to ea2b9e2; SIGNOFF FAIL: clocks (slew 60.99 ps at TT on 11 config register clock pins, limit 60); 27 groups passed; project steps 8 of 8; figures not taken as the record"
 leaf-drive-r1,0c9c9ea+,detailed routing,40.6,0,9.7 (FF),-72.7,0,0,15289.0,104524,"1.5 GHz with the clock tree leaf drive (committed as e8c070c): 29 leaves raised a size; routed clock pins 48.1 ps at most at TT in a one-off timing session (signoff-1500-r2: 61.0); 1.35 GHz raised none and rebuilt its final DEF unchanged"
 signoff-1500-r3,e8c070c,sign-off (whole),38.0,0,9.7 (FF),,0,0,15030,104524,"release 1.4, 1.5 GHz: make signoff GRADE=1500 RECORD=1 from a clean checkout of e8c070c (pulled to b5049f1 before the sign-off step) with the lock beside it; SIGNOFF PASS with 28 checks; clock slew 48.0 ps at TT; project steps 8 of 8; IR 2.765%; about 64 min at -j 12"
+release-1.4,b5049f1 (layout of 6614157),sign-off (whole; release bars),49.7,0,9.7 (FF),,0,0,14772,100797,"1.35 GHz: signoff run --release on the layout of signoff-r8, rebuilt with the same final DEF at e8c070c in the clone of signoff-1500-r3; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22; about 62 min at -j 12"
+release-1.4-1500,ce60b92 (layout of e8c070c),sign-off (whole; release bars),38.0,0,9.7 (FF),,0,0,15030,104524,"1.5 GHz: signoff run --release on the layout of signoff-1500-r3 in its clone; SIGNOFF PASS with 29 checks; lock passed; record 22 of 22; about 47 min at -j 12"

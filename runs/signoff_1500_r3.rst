@@ -70,3 +70,19 @@ worst ends in the ingress parser (+40.9 ps, ``make timing-table``). Routed
 equivalence with the RTL: EQUIVALENT. The hand-off comparison passed every
 judged group (``handoff/model_comparison.txt``). Sign-off's figures are written to ``runs/signoff.csv`` under
 ``prs_engine_1500`` and replace release 1.3's.
+
+Release run release-1.4-1500
+----------------------------
+
+``make signoff-run GRADE=1500 RELEASE=1 THREADS=8 SIGNOFF_JOBS=12`` in the
+same clone at ``ce60b92`` (which holds this run's figures in
+``runs/signoff.csv``), on the same layout, after the 1.35 GHz grade's release
+run had ended, with the lock beside the clone (about 47 minutes at -j 12)::
+
+  PASS  lock         3 of 3 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS prs_engine_1500: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Its figures equal this run's: setup +38.0 ps at SS, hold +9.7 ps at FF,
+clock pin slew 48.0 ps at TT, IR drop 2.765% (estimate).

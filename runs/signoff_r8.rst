@@ -71,9 +71,24 @@ run ``make gds`` at ``ea2b9e2`` rebuilt placement and the clock tree
 byte for byte, so the later stages stood (``final.def`` SHA-256
 ``c00fba253a4d5233...``).
 
+Release run release-1.4
+-----------------------
+
+``make signoff-run GRADE=1350 RELEASE=1 THREADS=8 SIGNOFF_JOBS=12`` in the
+clone of run signoff-1500-r3, whose ``make gds GRADE=1350`` at ``e8c070c``
+had rebuilt this layout (the same ``final.def``), after that run had ended,
+with the lock beside the clone (about 62 minutes at -j 12)::
+
+  PASS  lock         3 of 3 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS prs_engine: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Its figures equal this run's: setup +49.7 ps at SS, hold +9.7 ps at FF,
+clock pin slew 36.8 ps at TT, IR drop 2.665% (estimate).
+
 Not run
 -------
 
-The release run (``make signoff-run RELEASE=1``) was not run on this layout,
-and the metal-only trial was not run on it, since its change files name cells
-of the 1.2 and 1.3 netlists.
+The metal-only trial was not run on this layout, since its change files name
+cells of the 1.2 and 1.3 netlists.
